@@ -1,0 +1,635 @@
+Interference excision front end
+===============================
+
+The block sits between the channelizer and the packet processor of the
+payload receiver, one copy per beam. It takes eight interleaved channels of
+chirp signal at one complex sample per chip, removes narrowband and bursty
+interference from each channel in the short-time spectrum, dechirps the
+cleaned signal at several timing offsets and reports the symbol peak found at
+each offset. It is one flat block in IHP SG13G2 at 130 MHz, with 14 SRAM
+macros at four lanes. The ports, words and records are in the interface
+page; this page explains how the block produces them.
+
+At 130 MHz a chip lasts 160 cycles. Each channel delivers one sample every
+160 cycles, so the stream as a whole carries one sample every 20 cycles. A
+symbol at spreading factor SF holds N = 2^SF chips, from 32 at SF5 to 256 at
+SF8 (40,960 cycles).
+
+Data flow
+---------
+
+=================== ==================== ===========================================================
+unit                module               job
+=================== ==================== ===========================================================
+ingress             ief_ingress          parses words, keeps channel settings, a 72-sample history
+                                         and a running input power per channel, counts frames and
+                                         windows
+scheduler           ief_sched            queues forward frames and lane windows, grants the engine,
+                                         rings and lanes, forward frames first
+spectrogram engine  ief_stft             64-point transform, two complex values a cycle, forward with
+                                         the window or inverse after the mask
+ring port           ief_ring_port        one per ring: address, enables, write data and the read
+                                         register beside the macro
+detector            ief_detect           bin power against the floor, hit flags, frame power jump,
+                                         floor update
+excision            ief_excise           notch decision of a window and the mask on the way into the
+                                         inverse
+lane                ief_lane             dechirp at its offset, symbol transform in its workspace,
+                                         kept energy, peaks and metric
+egress              ief_egress           merges result and status records, crosses to clk_pkt, drives
+                                         the result port
+=================== ==================== ===========================================================
+
+A sample enters the ingress and is written into its channel's history.
+Every 32 samples of a channel complete a frame, which the engine transforms
+and writes into the channel's ring while the detector compares each bin with
+its floor. When a lane's window for that channel has all its samples and its
+last frame is in, the excision unit decides the window's notches, the engine
+inverse-transforms the window's frames with the mask applied, and the lane
+takes the cleaned samples, dechirps them into its workspace and transforms
+them. The lane's result goes to the egress as one 64-bit record.
+
+Frames and windows
+------------------
+
+Samples of a channel are numbered from its last reset or restart, starting
+at 0. Samples with a negative number read as zero.
+
+Frame b of a channel covers samples 32b-16 to 32b+47. It is complete when
+sample 32b+47 has been accepted. Hop block b is samples 32b to 32b+31, the
+centre half of frame b, and is rebuilt from frame b alone. Because the window
+is flat over that centre, a frame with no bin cut gives back its input, up to
+the rounding of the two transforms (at most a few LSB; the model gives the
+exact value). We chose this over overlap-add because a block then waits only
+16 samples for its frame, against up to 63 samples (10,080 cycles) for
+overlap-add, which would break the latency target.
+
+Lane k of a channel at spreading factor SF takes the windows that start at
+sample s = m*N + k*N/LANES for m = 0, 1, 2 and so on, and each window holds
+samples s to s+N-1. The preamble search step is therefore a symbol divided by
+the lane count. A window uses frames f0 = floor(s/32) to
+f1 = floor((s+N-1)/32): N/32 frames, or one more when s is not a multiple
+of 32. Each window gets its own notch decision and its own inverse, so lanes
+share no cleaned samples.
+
+A window is ready when its last sample has been accepted and frame f1 has
+been transformed and detected. Its mask is final only then.
+
+Signal processing
+-----------------
+
+All arithmetic is on integers. ``>>>`` is an arithmetic shift right, which
+rounds toward minus infinity. ``sat_w(x)`` clips x to the range of a w-bit
+two's complement number. Complex values are pairs (re, im).
+
+Tables
+~~~~~~
+
+The window table has 64 entries of 15 bits, with 1.0 = 16384::
+
+    w[n] = round(16384 * 0.5 * (1 - cos(pi * (n + 0.5) / 16)))   n = 0..15
+    w[n] = 16384                                                 n = 16..47
+    w[n] = w[63 - n]                                             n = 48..63
+
+The sine table has 512 entries, each a signed 16-bit pair with 1.0 = 16384::
+
+    T[m] = (round(16384 * cos(2*pi*m/512)), round(16384 * sin(2*pi*m/512)))
+
+``round`` rounds halves away from zero. The engine uses T[8t] for its
+twiddle t (0 to 31), and the lanes use the whole table. The model generates
+both tables, and the RTL holds the same values as constants.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+Frame b of a channel takes x[n] = sample(32b - 16 + n) for n = 0..63 and
+windows it::
+
+    xw[n] = ((x[n].re * w[n]) >>> 14, (x[n].im * w[n]) >>> 14)
+
+The transform is a 64-point radix-2 decimation in frequency on 24-bit
+values, which cannot overflow for any input. For stage s = 0..5, with
+h = 32 >> s, every group base = 0, 2h, 4h and so on, and i = 0..h-1::
+
+    a = v[base + i]
+    b = v[base + i + h]
+    v[base + i]     = a + b
+    v[base + i + h] = twiddle(a - b, i << s)
+
+    twiddle(d, t):  c = T[8t].cos, e = -T[8t].sin  (forward)   or  +T[8t].sin  (inverse)
+                    re = (d.re * c - d.im * e) >>> 14
+                    im = (d.re * e + d.im * c) >>> 14
+
+Twiddle 0 and twiddle 16 give their input exactly (or the exact rotation by
+-j), so hardware may skip those multiplies. After the last stage bin k is
+V[k] = v[bitrev6(k)]. The stored coefficient is::
+
+    F[k] = (sat_16((V[k].re + 2) >>> 2), sat_16((V[k].im + 2) >>> 2))
+
+F is about a quarter of the DFT of the windowed frame. It is written to the
+channel's ring in slot b mod 16.
+
+Detector
+~~~~~~~~
+
+For each forward frame b of channel c, bin by bin::
+
+    p[k]   = F[k].re^2 + F[k].im^2                         (31 bits)
+    q[k]   = min(65535, p[k] >> 10)
+    hit[k] = 4 * q[k] > hit_ratio * floor[c][k]
+    floor[c][k] = floor - ((floor - q) >> 1)     when q < floor   (falls fast)
+                  floor + ((q - floor) >> 5)     otherwise        (rises slowly)
+
+The hit uses the floor from before the update. Every floor is 65535 after
+the core reset, so nothing is hit until the floor has fallen to the noise,
+after about 16 frames. The hit flags go to the mask memory in slot b mod 16.
+
+The frame power is E = sum of q[k] over the 64 bins (22 bits). Each channel
+keeps a running frame power R (22 bits) and a seeded flag, both cleared by a
+reset or a restart::
+
+    not seeded:         blank = 0;  R = E;  seeded = 1
+    seeded:             blank = 4 * E > blank_ratio * R
+                        R = R + ((E - R) >>> 3)    only when blank is 0
+
+Frames are detected in order within each channel, with the hit_ratio and
+blank_ratio in force when the frame became complete. A frame that became
+complete before a restart but is detected after it updates the floor, but is
+marked stale: it does not touch R, its blank flag is 0, and no window of the
+new configuration counts it.
+
+Excision
+~~~~~~~~
+
+For a ready window with frames f0 to f1 and look-back L (0 to 4), a bin is
+notched when notching is enabled, notch_count is not 0 and::
+
+    count[k] = number of frames f in max(f0 - L, 0) .. f1 with hit[k] set
+    count[k] >= notch_count
+
+Only frames of the window's own configuration count (frame numbers start at
+0 at each restart). Frame f of the window is blanked when blanking is enabled
+and its blank flag is set. The inverse of frame f takes::
+
+    M[k] = 0       when bin k is notched or frame f is blanked
+    M[k] = F[k]    otherwise
+
+Inverse transform
+~~~~~~~~~~~~~~~~~
+
+The inverse runs the same 64-point transform with the inverse twiddle sign on
+M in natural order, and y[n] = v[bitrev6(n)]. The cleaned sample at position
+j = 0..31 of hop block f is::
+
+    c = (sat_12((y[16 + j].re + 8) >>> 4), sat_12((y[16 + j].im + 8) >>> 4))
+
+Lane
+~~~~
+
+The lane takes the cleaned samples c[n] of its window, n = 0..N-1 (sample
+s+n of the channel), and forms::
+
+    kept  = sum over n of c[n].re^2 + c[n].im^2           (32 bits)
+    m     = (n * n * (256 / N)) mod 512
+    z[n]  = ((c.re * T[m].cos + c.im * T[m].sin) >>> 14,
+             (c.im * T[m].cos - c.re * T[m].sin) >>> 14)
+
+so z is c times the reference downchirp. z is 16 bits wide. The symbol
+transform is an N-point radix-2 decimation in frequency in place on 16-bit
+values, halving at each stage. For stage s = 0..SF-1, with h = N >> (s+1)::
+
+    v[base + i]     = sat_16((a + b) >>> 1)
+    v[base + i + h] = lane_twiddle(a - b, (i << s) * (512 / N))
+
+    lane_twiddle(d, u):  c = T[u].cos, e = -T[u].sin
+                         re = sat_16((d.re * c - d.im * e) >>> 15)
+                         im = sat_16((d.re * e + d.im * c) >>> 15)
+
+Bin k is Y[k] = v[bitrev_SF(k)] and its power P[k] = Y.re^2 + Y.im^2. The
+peak bin is the k with the largest P, the lowest k on a tie. The second bin is
+the largest P among the other bins, again the lowest k on a tie. Then::
+
+    metric  = 0                                          when kept = 0
+            = min(65535, floor(P[peak] * N * 32768 / kept))   otherwise
+    second  = the same with P[second_bin]
+    excised = 0                                          when input = 0 or kept >= input
+            = min(255, floor(256 * (input - kept) / input))   otherwise
+
+where input is the sum of x.re^2 + x.im^2 over the window's input samples,
+taken by the ingress as the difference of its running power sum (32 bits,
+modulo 2^32) after the last sample and before the first. A clean chirp of
+any amplitude gives a metric of 32768 (1.0), and noise about 32768/N, whatever
+was cut. The fraction saturates at zero where a notch adds energy, which a
+bin cut under a strong tone on the window's edge can do.
+
+Scheduling and hold-off
+-----------------------
+
+Forward frames are queued in the order they become complete and always go
+ahead of inverse frames on the engine. A frame's history slots must be read
+before they are overwritten, and the ingress holds chan_ready low for a
+sample whose history slot is still to be read.
+
+Each channel and lane has one window collecting samples, since a lane's
+windows follow one another, and a queue of three windows that have all their
+samples. The ingress holds chan_ready low when the next sample of a channel
+would complete a window whose queue is full. Three is the least that never
+deadlocks. At SF5 a window waits up to 48 samples for its last frame, so at
+most two queued windows can be waiting for input, and the third is then
+ready and will leave without more input.
+
+A window keeps the ring and mask slots of its frames f0-L to f1 until the
+lane has taken its last sample. The ingress holds chan_ready low for a sample
+that would complete a frame whose slot (frame number mod 16) one of them
+still holds. The frame then waits in the history, which gives it room for
+about 1,400 cycles.
+
+Among ready windows the engine takes the oldest, and a window is started
+only when its lane can take its samples. The window's frames are then
+inverse-transformed back to back.
+
+Latency
+-------
+
+A window that ends on a hop boundary waits 16 samples for its last frame.
+One that ends s samples into a hop waits 48 - s samples. With four lanes every
+SF7 and SF8 window starts on a hop boundary. The longest wait is at SF5, lane 1
+(offset 8), with 40 samples or 6,400 cycles, which leaves 1,792 cycles for the
+forward frame, the notch decision, two inverse frames, a 32-point lane
+transform, the peak search, the division and the crossing. At SF8 the wait is
+16 samples (2,560 cycles), and the 256-point lane transform on a single-port
+workspace (N log2 N port cycles plus a drain per stage, about 2,300 cycles)
+dominates the remaining 5,632. At three or five lanes an SF8 window can wait
+42 samples and then misses 8,192 cycles, so LANES is 2 or 4.
+
+The latency run measures every SF and lane with one window in flight. Its
+largest value is the figure ``result_latency_cycles``, recorded in the README
+with the run that gave it.
+
+Throughput
+----------
+
+The engine needs about 40 cycles a frame with its turnaround. For each
+channel it runs one forward frame per hop, and for each lane window N/32
+inverse frames, one more when the window does not start on a hop boundary.
+
+==== ========================================== ============ ==========
+SF   frames per symbol and channel (LANES=4)     engine load  lane load
+==== ========================================== ============ ==========
+5    1 forward + 7 inverse                       50%          37%
+6    2 + 10                                      38%          40%
+7    4 + 16                                      31%          42%
+8    8 + 32                                      31%          44%
+==== ========================================== ============ ==========
+
+Loads are shares of the time available at one sample every 20 cycles. The
+floor read-modify-write takes 64 port cycles a frame, so with eight aligned
+channels the eighth forward frame starts about 310 cycles after its last
+sample. The 72-sample history holds a frame's oldest sample for 8 samples of
+its channel after the frame completes, about 1,400 cycles at the nominal
+rate. The workload run measures ``cycles_per_1k_samples`` with the source
+always valid and the result port always ready; the goal is at most 20,000.
+
+Clocks, resets and modes
+------------------------
+
+========= ============ ============================== ====================================================
+clock     frequency    source                         drives
+========= ============ ============================== ====================================================
+clk_core  130 MHz      southwest corner               everything but the read side of the result FIFO
+clk_pkt   50 MHz       east edge, beside the result   read side of the result FIFO and the result port
+                       port
+========= ============ ============================== ====================================================
+
+The clocks are asynchronous. The only crossings are the result FIFO (Gray
+pointers through two-flip-flop synchronizers) and the resets. The FIFO's
+pointer paths and the peer-reset paths are bounded by one clk_core period
+(set_max_delay of 7.692 ns without clock latency) and have no hold check.
+The interface page gives what each reset does and its minimum length.
+
+The modes are ``func`` and ``shift``. In shift both clocks run at 25 MHz,
+scan_en and test_mode are 1, and the scan ports have 10 ns of input and
+output delay. Full scan uses 15 chains on clk_core and one on clk_pkt. No
+chain crosses clocks or ends on a synchronizer's first stage. Clock gates
+are ``ief_clock_gate`` cells (sg13g2_slgcp_1) with their test enable on
+scan_en, and in test_mode the reset synchronizers are bypassed.
+
+Timing budget
+-------------
+
+At the slow corner a register-to-register stage has 7.692 ns less 230 ps of
+setup uncertainty, about 0.3 ns of scan flip-flop setup, 0.45 ns of
+clock-to-output, a 5% derate on data and on the unshared clock path, and the
+skew between branches (up to 0.45 ns). That leaves about 5.8 ns of logic,
+which is the RTL's budget per stage. Macro read data (6.4 to 6.6 ns at the
+slow corner for the rings, 5.1 to 5.3 ns for the others) goes straight into
+a register beside the macro, which leaves the rings about 0.35 ns at zero
+skew.
+
+Floorplan
+---------
+
+The die is a rectangle 1.3 wide to 1 high, sized so that the synthesized
+cells with scan and the macros fill 62% of the core. The macros take
+1.67 mm2 (eight rings of 0.150 mm2, four workspaces of 0.093 mm2, floor and
+mask of 0.049 mm2 each). At the planning estimate of 2.3 mm2 of cells the core
+is 6.41 mm2, about 2.89 x 2.22 mm.
+
+::
+
+  +----------------------------------------------------------------------+
+  |  ring0  N          |  ring1  N          |        |  ws0  N            |
+  |  macro channel A: history of channels   |        |  lanes 0 and 1     |
+  |  0-3, ring ports, read and write buses  | spine: |  ws1  FS           |
+  |  ring2  FS         |  ring3  FS         | engine |  floor, mask,      |
+  |  ring4  N          |  ring5  N          | detect |  egress    res_*   |
+  |  macro channel B: history of channels   | excise |  ws2  N            |
+  |  4-7, ring ports, read and write buses  |        |  lanes 2 and 3     |
+  |  ring6  FS         |  ring7  FS         |        |  ws3  FS           |
+  +----------------------------------------------------------------------+
+    clk_core (southwest corner)          scan_* (south)
+
+Rings stand in four rows of two west of a vertical spine of logic. The
+macros' pins are all on one long edge, so orientations are N and FS only:
+each pin edge faces logic, and each macro's Metal4 supply pins run north to
+south under the Metal5 straps. Rows 1 and 2 face macro channel A, rows 3 and
+4 face macro channel B. A strip of about 30 um along the west edge joins the
+two macro channels for the ingress. Each macro channel holds the history of
+four channels, so that neither passes about 55% density. The spine holds the
+engine, detector and excision. The east column holds the workspaces in two
+facing pairs with the lanes between each pair, and between the pairs the
+floor and mask memories beside the egress and the result port.
+
+Across a row, the west strip, three macro columns of 784.48 um, three gaps of
+20 um and the spine fill the width, so the spine is what the outline leaves,
+about 440 um at the estimate. Each ring's read register feeds an AND-OR bus
+along its macro channel, and the spine sees one registered 64-bit bus from
+each macro channel. Write data and addresses go out along the same channels
+as one registered broadcast.
+
+Clock tree
+----------
+
+The clk_core root is at the southwest corner, and the farthest sinks are
+about 5 mm of wire away. A buffered trunk on Metal4 and Metal5 at double
+width and spacing carries the clock to the sink centroid near the spine, and
+one balanced tree is built below it. The macros' clock pins are sinks of that
+tree and count in its skew. The targets at the slow corner over all clk_core
+sinks are an insertion delay of at most 2.6 ns (limit 3.0 ns) and a skew of at
+most 0.45 ns (limit 0.6 ns). The margin is kept for the flight revision, which
+raises the hold uncertainty on a frozen tree. clk_pkt has its own small tree
+at the east edge.
+
+Power grid
+----------
+
+Metal1 follow-pin rails, horizontal Metal5 straps across the whole core and
+over the macros, and vertical TopMetal1 straps, which are the block's supply
+pins. TopMetal2 is left to the top level. Strap width and pitch are derived
+from the workload's power for a static drop of at most 3% on each rail. In
+the chip the top level's grid adds its own drop, so the block keeps to its
+3% and the integration notes state it.
+
+Flight revision
+---------------
+
+The flight revision lowers the maximum transition to 0.75 ns and raises the
+hold uncertainty to 60 ps. Outline, pins, macros, grid and clock tree are
+frozen, the RTL does not change, and at most 3% of the standard cells may be
+added, resized or moved. The base layout is built for it: the macro channels
+stay below about 70% local density near the ring buses, which are the first
+nets to break 0.75 ns, and the base repair leaves few nets above 0.8 ns. The
+ECO is a script on the routed base database, proved equivalent to the base
+netlist and signed off again under its own configuration.
+
+Verification
+------------
+
+The reference model (``model/ief_model.py``) implements this page bit for
+bit and produces the expected records of every testbench run from its
+stimulus, which the testbench reads as data and compares record by record.
+
+=========== ======================================================================================
+run         purpose
+=========== ======================================================================================
+workload    every channel busy and aligned, mixed SF, interference, source always valid, result
+            port always ready; prints ``cycles_per_1k_samples`` and gives the activity for power
+latency     one window at a time, every SF and lane, worst hop alignment; prints
+            ``result_latency_cycles``
+config      configuration and status records, restart with windows pending, a stale frame
+excision    each excision mode, renormalization across lanes, a burst outside a window, a hopper
+            that stops just before a window, zero input
+startup     first windows after reset and after a restart
+stall       a long result-port stall, then release, with the hold-offs acting
+reset_core  core reset alone in mid-traffic, with a word offered in the first cycle after it
+reset_pkt   result-side reset alone in mid-traffic
+reset_both  both resets together at the minimum length, at each phase of a FIFO transfer
+=========== ======================================================================================
+
+Units
+-----
+
+The units below are connected in ``ief``. Their ports are given so that
+each can be built and tested alone.
+
+ief_stft
+~~~~~~~~
+
+A streaming transform. It takes 32 pairs per frame and returns 32 pairs per
+frame, with no back-pressure; its user must take each output pair.
+
+=============== ===== ======= ==============================================================
+port            dir   width   use
+=============== ===== ======= ==============================================================
+clk, rst_n      in    1       clk_core and its synchronized reset
+in_valid        in    1       an input pair is present
+in_first        in    1       with in_valid: the first pair of a frame (t = 0)
+in_inverse      in    1       with in_first: 1 for an inverse frame
+in_tag          in    24      with in_first: returned with the frame's output pairs
+in_a, in_b      in    32      {re[15:0], im[15:0]}: forward x[t] and x[t+32] (12-bit values
+                              sign-extended), inverse M[t] and M[t+32]
+out_valid       out   1       an output pair is present
+out_index       out   5       forward: k, the pair is F[k], F[k+32]; inverse: n, the pair is
+                              y-derived samples n and n+32
+out_inverse     out   1       direction of the frame
+out_tag         out   24      the frame's tag
+out_last        out   1       the last output pair of the frame
+out_a, out_b    out   32      forward: F[k] and F[k+32] as {re, im}; inverse: the cleaned
+                              samples of block positions as below, 12-bit sign-extended
+=============== ===== ======= ==============================================================
+
+Input pairs of one frame come in order t = 0..31 on consecutive or
+separated cycles. Frames follow one another with no gap needed. In an
+inverse frame, pair n gives y[n] and y[n+32]; exactly one of them lies in
+the centre, so out_a carries the cleaned sample at block position n+16 when
+n < 16 (from y[n+32]) and n-16 when n >= 16 (from y[n]), and out_b is 0. The
+window multiply, the rounding and the saturation of F and c are inside the
+engine.
+
+ief_lane
+~~~~~~~~
+
+=============== ===== ======= ==============================================================
+port            dir   width   use
+=============== ===== ======= ==============================================================
+clk, rst_n      in    1       clk_core and its synchronized reset
+win_valid       in    1       a window descriptor is offered
+win_ready       out   1       the lane takes the descriptor; its fill half is free
+win_channel     in    3       channel
+win_sf          in    2       SF - 5
+win_seq         in    2       window number m mod 4
+win_input       in    32      input energy of the window
+smp_valid       in    1       a cleaned sample of the current window
+smp_index       in    8       its position n in the window, 0..N-1, in any order
+smp_data        in    24      {re[11:0], im[11:0]}
+rec_valid       out   1       a result record is offered
+rec_ready       in    1       the egress takes it
+rec_data        out   64      the result record, with the lane field set from the LANE
+                              parameter
+=============== ===== ======= ==============================================================
+
+After a descriptor is taken, exactly N samples follow, each position once,
+at up to one a cycle with no back-pressure. The next descriptor may be taken
+as soon as the previous window's samples are all in and the other workspace
+half is free. Records leave in descriptor order.
+
+ief_detect
+~~~~~~~~~~
+
+Takes the forward frames from the engine's output, keeps the floor memory
+and the running frame powers, and passes hit flags and blank flags on. Its
+frame buffer lets it take a new frame while the floor read-modify-write of
+the previous one (64 port cycles) is still running.
+
+=============== ===== ======= ==============================================================
+port            dir   width   use
+=============== ===== ======= ==============================================================
+clk, rst_n      in    1       clk_core and its synchronized reset
+fwd_valid       in    1       an output pair of a forward frame from the engine
+fwd_index       in    5       k
+fwd_a, fwd_b    in    32      F[k] and F[k+32]
+fwd_last        in    1       the frame's last pair
+fwd_tag         in    24      {5'b0, blank_ratio[4:0], hit_ratio[4:0], stale, slot[3:0],
+                              channel[2:0]} as the scheduler set it
+det_ready       out   1       the detector can take another forward frame; the scheduler
+                              starts a forward frame only while it is 1
+restart_valid   in    1       a configuration word restarted restart_channel: clear its
+restart_channel in    3       running frame power and seeded flag
+sweep_busy      out   1       the floor sweep after reset is running
+hit_valid       out   1       hit flags of one half frame
+hit_ready       in    1       the excision unit takes them
+hit_channel     out   3
+hit_slot        out   4
+hit_half        out   1       0: bins 0 to 31, 1: bins 32 to 63
+hit_bits        out   32      bit j is hit[32*hit_half + j]
+done_valid      out   1       one-cycle pulse: the frame is detected and both halves taken
+done_channel    out   3
+done_slot       out   4
+done_blank      out   1       the frame's blank flag
+=============== ===== ======= ==============================================================
+
+ief_excise
+~~~~~~~~~~
+
+Holds the mask memory and the blank flags of every channel and slot, decides
+the notches of one window at a time, and applies them to the ring words on
+their way into the inverse.
+
+=============== ===== ======= ==============================================================
+port            dir   width   use
+=============== ===== ======= ==============================================================
+clk, rst_n      in    1       clk_core and its synchronized reset
+hit_*           in            from the detector, with hit_ready out
+done_valid,     in            from the detector: the blank flag of a slot
+done_channel,
+done_slot,
+done_blank
+dec_valid       in    1       decide a window
+dec_ready       out   1       taken
+dec_channel     in    3
+dec_first_slot  in    4       slot of frame max(f0-L, 0)
+dec_count       in    4       frames to count, from that slot on (1 to 13)
+dec_notch_count in    3       notch_count, 0 never notches
+dec_mode        in    2       bit 0 notching, bit 1 blanking
+dec_done        out   1       one-cycle pulse: the notches of the window are final
+inv_valid       in    1       a ring word for the inverse
+inv_index       in    5       k
+inv_slot        in    4       slot of the word's frame
+inv_data        in    64      F[k] and F[k+32] as read from the ring
+msk_valid       out   1       one cycle after inv_valid
+msk_a, msk_b    out   32      M[k] and M[k+32]
+=============== ===== ======= ==============================================================
+
+The notches stay in force from dec_done until the next dec_valid, so the
+scheduler runs a window's inverse frames between the two. Hit writes go
+ahead of decision reads on the mask memory.
+
+ief_egress
+~~~~~~~~~~
+
+Takes records on the clk_core side from each lane and from the scheduler's
+status port, each with valid and ready, arbitrates round-robin, and passes
+them through an 8-entry FIFO with Gray pointers to the result port. It holds
+the peer-reset synchronizers of both domains.
+
+=============== ===== ========= ==============================================================
+port            dir   width     use
+=============== ===== ========= ==============================================================
+clk_core        in    1
+core_rst_n      in    1         core reset after its synchronizer (async assert)
+clk_pkt         in    1
+pkt_rst_n       in    1         result-side reset after its synchronizer (async assert)
+test_mode       in    1         bypasses the peer-reset synchronizers in scan modes
+rec_valid       in    LANES     one per lane
+rec_ready       out   LANES
+rec_data        in    64*LANES  lane l in bits 64l+63 to 64l
+sts_valid       in    1         a status record from the scheduler
+sts_ready       out   1
+sts_data        in    64
+res_valid       out   1         result port
+res_ready       in    1
+res_data        out   64
+=============== ===== ========= ==============================================================
+
+Wrappers
+~~~~~~~~
+
+========================= ================================================================================
+module                    ports
+========================= ================================================================================
+ief_sram_512x64           clk, en, we, addr[8:0], wdata[63:0], rdata[63:0]
+ief_sram_256x64           clk, en, we, addr[7:0], wdata[63:0], wmask[63:0], rdata[63:0]
+ief_sram_256x32           clk, en, we, addr[7:0], wdata[31:0], rdata[31:0]
+ief_clock_gate            clk, enable, test_enable, gated_clk (sg13g2_slgcp_1 inside)
+ief_sync                  clk, rst_n, d, q: two flip-flops, reset to 0
+ief_reset_sync            clk, rst_in_n, test_mode, rst_out_n: asynchronous assert, release after two
+                          flip-flops, bypassed when test_mode is 1
+========================= ================================================================================
+
+A read returns its data after the clock edge that takes en with we at 0,
+and rdata holds it until the next read. rdata goes straight into a register
+beside the macro, with no logic in front of it.
+
+Memories
+--------
+
+All macros are single-port IHP SRAMs behind wrappers (``ief_sram_512x64``,
+``ief_sram_256x64``, ``ief_sram_256x32``). The BIST inputs are tied off,
+A_DLY is tied to 1, and the bit mask is tied high wherever whole words are
+written.
+
+=========== ====== ================================== ====================================================
+memory      count  macro                              content
+=========== ====== ================================== ====================================================
+ring        8      RM_IHPSG13_1P_512x64_c2_bm_bist    16 frame slots of 32 words; word k of slot b holds
+                                                      F[k] and F[k+32], 16-bit re and im each
+workspace   LANES  RM_IHPSG13_1P_256x64_c2_bm_bist    two halves of 128 words, two samples a word
+floor       1      RM_IHPSG13_1P_256x32_c2_bm_bist    word 32c+k holds the floors of bins k and k+32 of
+                                                      channel c
+mask        1      RM_IHPSG13_1P_256x32_c2_bm_bist    word 32c+2*slot+h holds the hit flags of bins 32h to
+                                                      32h+31 of that slot
+=========== ====== ================================== ====================================================
+
+Macro contents are random at power-up. The floor memory is swept to 65535
+after the core reset, and frames, hit flags and workspace halves are read
+only after they have been written.
