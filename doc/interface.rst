@@ -183,11 +183,14 @@ rst_core_n       clears every clk_core register: channel settings return to thei
                  window and queued frame is dropped, and the floor memory is swept to full scale, which
                  takes 256 cycles after release. chan_ready stays 0 until the sweep is done. The write
                  side of the result FIFO is cleared, and the records in the FIFO are dropped. The
-                 clk_pkt side sees the clear on its own clock edges: a record already on res_data stays
-                 there until it is taken, and no record is sent from the dropped contents.
+                 clk_pkt side sees the clear on its own clock edges, up to two clk_pkt cycles later: a
+                 record already on res_data stays there until it is taken, and the read side may still
+                 load one record from the FIFO before the clear arrives. After that nothing from the
+                 dropped contents is sent.
 rst_pkt_n        clears every clk_pkt register: res_valid falls at once. The read side of the result
                  FIFO is cleared, and the clk_core side clears its write side on its own clock edges,
-                 dropping the records in the FIFO. Lanes hold their next records until the FIFO takes
+                 dropping the records in the FIFO, including those it took in the two or three clk_core
+                 cycles before the clear arrived. Lanes hold their next records until the FIFO takes
                  them again. Windows and channel state are kept.
 ================ ======================================================================================
 

@@ -1,0 +1,17 @@
+// Latch-based clock gate
+
+module ief_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_enable,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 gate_cell (
+        .GCLK (gated_clk),
+        .GATE (enable),
+        .CLK  (clk),
+        .SCE  (test_enable)
+    );
+
+endmodule
