@@ -136,6 +136,7 @@ flow's runs recorded under runs/.
        that the engine took after it, counted as the new configuration's first
        frame, seeding the running power and the look-back with old data.
      - serious
-     - Such a frame is stale: it updates the floor but not the running power,
-       and no window of the new configuration counts it.
+     - The running power is cleared by frame 0 of the new configuration, not
+       by the word, so the old frame is detected with the old running power
+       however late it runs, and new windows never count it.
      - config run (word right after a frame's last sample)

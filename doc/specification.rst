@@ -145,18 +145,28 @@ the core reset, so nothing is hit until the floor has fallen to the noise,
 after about 16 frames. The hit flags go to the mask memory in slot b mod 16.
 
 The frame power is E = sum of q[k] over the 64 bins (22 bits). Each channel
-keeps a running frame power R (22 bits) and a seeded flag, both cleared by a
-reset or a restart::
+keeps a running frame power R (22 bits) and a seeded flag. Frame 0 of a
+configuration (the first frame after a reset or a restart) clears the flag
+before it is detected::
 
     not seeded:         blank = 0;  R = E;  seeded = 1
     seeded:             blank = 4 * E > blank_ratio * R
-                        R = R + ((E - R) >>> 3)    only when blank is 0
+                        R = R + ((E - R) >>> 3)
 
-Frames are detected in order within each channel, with the hit_ratio and
-blank_ratio in force when the frame became complete. A frame that became
-complete before a restart but is detected after it updates the floor, but is
-marked stale: it does not touch R, its blank flag is 0, and no window of the
-new configuration counts it.
+R follows every frame, blanked or not, so a lasting rise stops being blanked
+after a few frames and a silent first frame does not blank the channel for
+good. Frames are detected in order within each channel, with the hit_ratio
+and blank_ratio in force when the frame became complete. Because the flag is
+cleared by frame 0 itself and not by the configuration word, a frame that
+became complete before a restart is detected with the old running power
+however late the engine takes it, and the results do not depend on timing.
+No window of the new configuration counts it, since its frame numbers start
+again at 0.
+
+Two consequences are worth knowing. A strong tone that appears suddenly
+lifts the frame power and is blanked for a few frames before its bin is
+notched. A tone present from the reset on becomes its bin's floor and is
+never hit, since the floor follows whatever is always there.
 
 Excision
 ~~~~~~~~
@@ -218,8 +228,9 @@ the largest P among the other bins, again the lowest k on a tie. Then::
 where input is the sum of x.re^2 + x.im^2 over the window's input samples,
 taken by the ingress as the difference of its running power sum (32 bits,
 modulo 2^32) after the last sample and before the first. A clean chirp of
-any amplitude gives a metric of 32768 (1.0), and noise about 32768/N, whatever
-was cut. The fraction saturates at zero where a notch adds energy, which a
+any amplitude gives a metric near 32768 (1.0, within about 1% above amplitude
+100, where the truncating shifts matter less), and noise about 32768/N,
+whatever was cut. The fraction saturates at zero where a notch adds energy, which a
 bin cut under a strong tone on the window's edge can do.
 
 Scheduling and hold-off
@@ -416,7 +427,8 @@ workload    every channel busy and aligned, mixed SF, interference, source alway
             port always ready; prints ``cycles_per_1k_samples`` and gives the activity for power
 latency     one window at a time, every SF and lane, worst hop alignment; prints
             ``result_latency_cycles``
-config      configuration and status records, restart with windows pending, a stale frame
+config      configuration and status records, restart with windows pending, a frame that
+            completes just before a configuration word
 excision    each excision mode, renormalization across lanes, a burst outside a window, a hopper
             that stops just before a window, zero input
 startup     first windows after reset and after a restart
@@ -509,12 +521,11 @@ fwd_valid       in    1       an output pair of a forward frame from the engine
 fwd_index       in    5       k
 fwd_a, fwd_b    in    32      F[k] and F[k+32]
 fwd_last        in    1       the frame's last pair
-fwd_tag         in    24      {5'b0, blank_ratio[4:0], hit_ratio[4:0], stale, slot[3:0],
-                              channel[2:0]} as the scheduler set it
+fwd_tag         in    24      {5'b0, blank_ratio[4:0], hit_ratio[4:0], first, slot[3:0],
+                              channel[2:0]} as the scheduler set it; first marks frame 0
+                              of a configuration
 det_ready       out   1       the detector can take another forward frame; the scheduler
                               starts a forward frame only while it is 1
-restart_valid   in    1       a configuration word restarted restart_channel: clear its
-restart_channel in    3       running frame power and seeded flag
 sweep_busy      out   1       the floor sweep after reset is running
 hit_valid       out   1       hit flags of one half frame
 hit_ready       in    1       the excision unit takes them

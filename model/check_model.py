@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model and of the committed test vectors."""
+
+import cmath
+import filecmp
+import math
+import os
+import random
+import subprocess
+import sys
+import tempfile
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.dont_write_bytecode = True
+
+from ief_model import (FLOOR_FULL, SINE, WINDOW, Model, config_word, detect, forward, frame_power,
+                       inverse, lane, sample_word, symbol_transform)
+
+CASES = os.path.join(HERE, "..", "tests", "cases")
+failures = []
+
+
+def check(condition, message):
+    if not condition:
+        failures.append(message)
+
+
+def chirp(n_points, symbol, amplitude):
+    return [(round(amplitude * math.cos(math.pi * (n * n + 2 * symbol * n) / n_points)),
+             round(amplitude * math.sin(math.pi * (n * n + 2 * symbol * n) / n_points)))
+            for n in range(n_points)]
+
+
+def dft(values):
+    size = len(values)
+    return [sum(complex(*v) * cmath.exp(-2j * math.pi * k * n / size)
+                for n, v in enumerate(values)) for k in range(size)]
+
+
+# Tables
+
+def test_tables():
+    check(WINDOW[:4] == [39, 353, 967, 1859], "window taper")
+    check(WINDOW[16:48] == [16384] * 32, "window centre")
+    check(all(WINDOW[n] == WINDOW[63 - n] for n in range(64)), "window symmetry")
+    check(SINE[0] == (16384, 0) and SINE[128] == (0, 16384) and SINE[256] == (-16384, 0),
+          "sine table axes")
+    check(SINE[64] == (11585, 11585), "sine table at 45 degrees")
+
+
+# Transforms
+
+def test_round_trip():
+    rng = random.Random(1)
+    for amplitude in (40, 300, 2047):
+        for _ in range(20):
+            x = [(rng.randint(-amplitude, amplitude), rng.randint(-amplitude, amplitude))
+                 for _ in range(64)]
+            y = inverse(forward(x))
+            error = max(max(abs(a[0] - b[0]), abs(a[1] - b[1])) for a, b in zip(y, x[16:48]))
+            check(error <= 2, "round trip error %d at amplitude %d" % (error, amplitude))
+
+
+def test_forward_against_dft():
+    rng = random.Random(2)
+    x = [(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(64)]
+    xw = [((re * WINDOW[n]) >> 14, (im * WINDOW[n]) >> 14) for n, (re, im) in enumerate(x)]
+    reference = dft(xw)
+    for k, (re, im) in enumerate(forward(x)):
+        expected = reference[k] / 4
+        check(abs(re - expected.real) <= 8 and abs(im - expected.imag) <= 8,
+              "forward bin %d off the DFT" % k)
+
+
+def test_symbol_transform_against_dft():
+    rng = random.Random(3)
+    for sf in (5, 8):
+        z = [(rng.randint(-2000, 2000), rng.randint(-2000, 2000)) for _ in range(1 << sf)]
+        reference = dft(z)
+        for k, (re, im) in enumerate(symbol_transform(z, sf)):
+            expected = reference[k] / (1 << sf)
+            check(abs(re - expected.real) <= sf and abs(im - expected.imag) <= sf,
+                  "SF%d symbol bin %d off the DFT" % (sf, k))
+
+
+# Detector and lane
+
+def test_detector():
+    coefficients = [(0, 0)] * 64
+    coefficients[5] = (3200, 0)
+    coefficients[9] = (32767, 32767)
+    floors = [100] * 64
+    q, hits, new_floors, energy = detect(coefficients, floors, 16)
+    check(q[5] == 10000 and q[9] == 65535 and q[0] == 0, "bin power")
+    check(hits[5] and hits[9] and not hits[0], "hit flags")
+    check(new_floors[0] == 50 and new_floors[5] == 100 + (9900 >> 5), "floor update")
+    check(energy == 75535, "frame power")
+
+
+def test_clean_chirp():
+    for sf in (5, 6, 7, 8):
+        n_points = 1 << sf
+        symbol = (37 * sf) % n_points
+        c = chirp(n_points, symbol, 1000)
+        result = lane(c, sf, sum(re * re + im * im for re, im in c))
+        check(result["peak_bin"] == symbol, "SF%d chirp peak" % sf)
+        check(abs(result["metric"] - 32768) <= 160, "SF%d chirp metric %d" % (sf, result["metric"]))
+        check(result["excised"] == 0 and result["second"] < 100, "SF%d chirp side fields" % sf)
+
+
+def test_zero_input():
+    result = lane([(0, 0)] * 32, 5, 0)
+    check(result["kept"] == 0 and result["metric"] == 0 and result["second"] == 0
+          and result["excised"] == 0, "zero window")
+    result = lane([(0, 0)] * 32, 5, 5000)
+    check(result["metric"] == 0 and result["excised"] == 255, "window with nothing kept")
+
+
+# Stream rules
+
+def test_restart():
+    model = Model()
+    records = model.push(config_word(3, sf=0, lookback=7, tag=0x5a))
+    settings = config_word(3, lookback=4, tag=0x5a) & 0x0FFFFFFF
+    check(records == [(0, 1, (1 << 63) | (3 << 60) | (settings << 32))],
+          "status record of the first word")
+
+    rng = random.Random(4)
+    records = []
+    for _ in range(48 + 32):
+        records += model.push(sample_word(3, rng.randint(-200, 200), rng.randint(-200, 200)))
+    lanes = sorted((r >> 58) & 3 for _, _, r in records)
+    check(lanes == [0, 0, 1, 2, 3], "SF5 windows ready after frame 1")
+
+    # Lane 0 window 2 has its samples but not its last frame, so the word drops it
+    for _ in range(16):
+        records = model.push(sample_word(3, 100, -100))
+        check(records == [], "no window before frame 2")
+    floors = list(model.channels[3].floors)
+    records = model.push(config_word(3, sf=3))
+    check(len(records) == 1 and records[0][1] == 2, "restart gives only the status record")
+    check(model.channels[3].floors == floors and floors != [FLOOR_FULL] * 64,
+          "floors kept over the restart")
+
+    model.reset_core()
+    check(model.channels[3].floors == [FLOOR_FULL] * 64 and model.segment == 1,
+          "core reset clears the floors")
+
+
+def test_blank_recovers():
+    # A silent first frame seeds zero; the running power must still follow
+    running, seeded = 0, False
+    flags = []
+    for energy in [0] + [500] * 40:
+        blank, running, seeded = frame_power(energy, running, seeded, 16)
+        flags.append(blank)
+    check(flags[1] == 1 and flags[-1] == 0, "blanking stops once the running power follows")
+
+    # A lasting rise is blanked for a few frames only
+    running, seeded = 0, False
+    flags = []
+    for energy in [500] * 4 + [5000] * 30:
+        blank, running, seeded = frame_power(energy, running, seeded, 16)
+        flags.append(blank)
+    check(flags[4] == 1 and 1 < sum(flags) < 20 and flags[-1] == 0,
+          "a lasting rise is blanked for a few frames")
+
+
+# Committed vectors
+
+def test_committed_cases():
+    if not os.path.isdir(CASES) or not os.listdir(CASES):
+        check(False, "no vectors in tests/cases")
+        return
+    with tempfile.TemporaryDirectory() as scratch:
+        subprocess.run([sys.executable, os.path.join(HERE, "gen_cases.py"), "--out", scratch],
+                       check=True, stdout=subprocess.DEVNULL)
+        names = sorted(os.listdir(scratch))
+        check(names == sorted(os.listdir(CASES)), "run list differs from tests/cases")
+        for name in names:
+            for file_name in ("stim.hex", "expect.hex"):
+                fresh = os.path.join(scratch, name, file_name)
+                committed = os.path.join(CASES, name, file_name)
+                check(os.path.exists(committed) and filecmp.cmp(fresh, committed, shallow=False),
+                      "%s/%s differs from the model" % (name, file_name))
+
+        # The comparison must see a single flipped bit
+        fresh = os.path.join(scratch, names[0], "expect.hex")
+        with open(fresh) as f:
+            lines = f.readlines()
+        lines[2] = "%020x\n" % (int(lines[2], 16) ^ (1 << 30))
+        flipped = os.path.join(scratch, "flipped.hex")
+        with open(flipped, "w") as f:
+            f.writelines(lines)
+        check(not filecmp.cmp(flipped, os.path.join(CASES, names[0], "expect.hex"), shallow=False),
+              "a flipped record bit went unnoticed")
+
+
+def main():
+    tests = [test_tables, test_round_trip, test_forward_against_dft,
+             test_symbol_transform_against_dft, test_detector, test_clean_chirp,
+             test_zero_input, test_restart, test_blank_recovers, test_committed_cases]
+    for test in tests:
+        before = len(failures)
+        test()
+        print("%-36s %s" % (test.__name__, "ok" if len(failures) == before else "FAILED"))
+    for message in failures:
+        print("  " + message)
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
