@@ -134,7 +134,7 @@ Detector
 
 For each forward frame b of channel c, bin by bin::
 
-    p[k]   = F[k].re^2 + F[k].im^2                         (31 bits)
+    p[k]   = F[k].re^2 + F[k].im^2                         (32 bits)
     q[k]   = min(65535, p[k] >> 10)
     hit[k] = 4 * q[k] > hit_ratio * floor[c][k]
     floor[c][k] = floor - ((floor - q) >> 1)     when q < floor   (falls fast)
@@ -521,7 +521,7 @@ fwd_valid       in    1       an output pair of a forward frame from the engine
 fwd_index       in    5       k
 fwd_a, fwd_b    in    32      F[k] and F[k+32]
 fwd_last        in    1       the frame's last pair
-fwd_tag         in    24      {5'b0, blank_ratio[4:0], hit_ratio[4:0], first, slot[3:0],
+fwd_tag         in    24      {6'b0, blank_ratio[4:0], hit_ratio[4:0], first, slot[3:0],
                               channel[2:0]} as the scheduler set it; first marks frame 0
                               of a configuration
 det_ready       out   1       the detector can take another forward frame; the scheduler
@@ -632,8 +632,9 @@ written.
 =========== ====== ================================== ====================================================
 memory      count  macro                              content
 =========== ====== ================================== ====================================================
-ring        8      RM_IHPSG13_1P_512x64_c2_bm_bist    16 frame slots of 32 words; word k of slot b holds
-                                                      F[k] and F[k+32], 16-bit re and im each
+ring        8      RM_IHPSG13_1P_512x64_c2_bm_bist    16 frame slots of 32 words; word 32*slot+k holds
+                                                      F[k] in bits 63:32 and F[k+32] in bits 31:0, re in
+                                                      the upper half of each
 workspace   LANES  RM_IHPSG13_1P_256x64_c2_bm_bist    two halves of 128 words, two samples a word
 floor       1      RM_IHPSG13_1P_256x32_c2_bm_bist    word 32c+k holds the floors of bins k and k+32 of
                                                       channel c
