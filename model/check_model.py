@@ -120,7 +120,7 @@ def test_zero_input():
 # Stream rules
 
 def test_restart():
-    model = Model()
+    model = Model(lanes=4)
     records = model.push(config_word(3, sf=0, lookback=7, tag=0x5a))
     settings = config_word(3, lookback=4, tag=0x5a) & 0x0FFFFFFF
     check(records == [(0, 1, (1 << 63) | (3 << 60) | (settings << 32))],

@@ -2,7 +2,7 @@
 
 import math
 
-LANES = 4
+LANES = 2
 CHANNELS = 8
 HOP = 32
 FRAME = 64

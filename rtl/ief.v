@@ -5,7 +5,7 @@
 // detector, excision, lanes and egress sit on the spine between them.
 
 module ief #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,
