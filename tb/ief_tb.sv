@@ -3,10 +3,10 @@
 
 module ief_tb;
 
-  localparam int LANES = 4;
+  localparam int LANE_SLOTS = 4;
   localparam int CHANNELS = 8;
-  localparam int STATUS_STREAM = CHANNELS * LANES;
-  localparam int STREAMS = CHANNELS * LANES + CHANNELS;
+  localparam int STATUS_STREAM = CHANNELS * LANE_SLOTS;
+  localparam int STREAMS = CHANNELS * LANE_SLOTS + CHANNELS;
   localparam int STIMULUS_DEPTH = 1 << 18;
   localparam int EXPECTED_DEPTH = 1 << 16;
 
@@ -69,6 +69,7 @@ module ief_tb;
 
   // Run settings
   string test_name;
+  int lanes = 4;
   real core_period = 7.692;
   bit ready_always = 1'b0;
   real power_on_core_hold = RESET_LENGTH;
@@ -156,10 +157,11 @@ module ief_tb;
   longint first_mark_cycle = -1;
   longint last_mark_cycle = -1;
   longint window_end_cycle [longint];
+  int listed_windows [longint];
   longint latency_start [$];
   int latency_case [$];
-  int latency_max [4][LANES] = '{default: '{default: 0}};
-  int latency_windows [4][LANES] = '{default: '{default: 0}};
+  int latency_max [4][LANE_SLOTS] = '{default: '{default: 0}};
+  int latency_windows [4][LANE_SLOTS] = '{default: '{default: 0}};
   int latency_measured = 0;
 
   // Error reporting
@@ -217,7 +219,7 @@ module ief_tb;
     if (test_name == "latency") begin
       int largest = -1;
       for (int sf = 0; sf < 4; sf++)
-        for (int lane = 0; lane < LANES; lane++)
+        for (int lane = 0; lane < LANE_SLOTS; lane++)
           if (latency_windows[sf][lane] > 0) begin
             $display("LATENCY SF%0d lane %0d: %0d cycles (largest of %0d windows)", sf + 5, lane,
                      latency_max[sf][lane], latency_windows[sf][lane]);
@@ -234,7 +236,6 @@ module ief_tb;
   function automatic string load_vectors();
     string folder = {"tests/cases/", test_name, "/"};
     int file;
-    int window_count [longint];
     logic [79:0] line;
 
     foreach (stimulus[i])
@@ -300,14 +301,20 @@ module ief_tb;
       entries[i].droppable = 1'b0;
       if (!line[63]) begin
         key = window_key(entries[i].segment, entries[i].channel, entries[i].lane, entries[i].epoch, 0);
-        entries[i].window = window_count.exists(key) ? window_count[key] : 0;
-        window_count[key] = entries[i].window + 1;
+        entries[i].window = listed_windows.exists(key) ? listed_windows[key] : 0;
+        listed_windows[key] = entries[i].window + 1;
         if (entries[i].window % 4 != line[57:56])
           $display("NOTE: expect.hex record %0d: seq %0d where the bench counts window %0d", i + 1, line[57:56],
                    entries[i].window);
       end
       stream_size[stream_of(entries[i].record)]++;
     end
+
+    // The lane count is 2 or 4, so the highest lane in the records gives it
+    lanes = 2;
+    foreach (entries[i])
+      if (!entries[i].status && entries[i].lane >= 2)
+        lanes = 4;
 
     // Streams in file order
     for (int s = 1; s < STREAMS; s++)
@@ -319,15 +326,15 @@ module ief_tb;
       stream_members[stream_start[s] + stream_size[s]] = i;
       stream_size[s]++;
     end
-    $display("ief_tb: test %s, clk_core %0.3f ns, %0d stimulus words (%0d samples), %0d expected records",
-             test_name, core_period, stimulus_count, total_samples, entries.size());
+    $display("ief_tb: test %s, clk_core %0.3f ns, %0d lanes, %0d stimulus words (%0d samples), %0d expected records",
+             test_name, core_period, lanes, stimulus_count, total_samples, entries.size());
     return "";
   endfunction
 
   function automatic int stream_of(logic [63:0] record);
     if (record[63])
       return STATUS_STREAM + int'(record[62:60]);
-    return int'(record[62:60]) * LANES + int'(record[59:58]);
+    return int'(record[62:60]) * LANE_SLOTS + int'(record[59:58]);
   endfunction
 
   function automatic int member(int s, int position);
@@ -354,10 +361,26 @@ module ief_tb;
     if (entries[index].epoch != epoch[channel])
       return entries[index].epoch < epoch[channel];
     size = 32 << spreading[channel];
-    last = entries[index].window * size + entries[index].lane * size / LANES + size - 1;
+    last = entries[index].window * size + entries[index].lane * size / lanes + size - 1;
     if (frame_complete)
       last = last / 32 * 32 + 47;
     return last < sample_count[channel];
+  endfunction
+
+  // The vectors must list exactly the windows of an epoch that could finish
+  // before it closed. This cross-checks the bench's window arithmetic.
+  function automatic void check_window_count(int channel);
+    int size = 32 << spreading[channel];
+    for (int lane = 0; lane < lanes; lane++) begin
+      longint key = window_key(segment, channel, lane, epoch[channel], 0);
+      int listed = listed_windows.exists(key) ? listed_windows[key] : 0;
+      int finished = 0;
+      while ((finished * size + lane * size / lanes + size - 1) / 32 * 32 + 47 < sample_count[channel])
+        finished++;
+      if (listed != finished)
+        report_error($sformatf("expect.hex lists %0d windows of channel %0d lane %0d in segment %0d epoch %0d, the bench counts %0d",
+                               listed, channel, lane, segment, epoch[channel], finished));
+    end
   endfunction
 
   function automatic void note_accept(logic [31:0] word);
@@ -368,6 +391,7 @@ module ief_tb;
 
     // Configuration word restarts its channel
     if (word[31]) begin
+      check_window_count(channel);
       epoch[channel]++;
       spreading[channel] = word[27:26];
       sample_count[channel] = 0;
@@ -382,8 +406,8 @@ module ief_tb;
 
     // Windows whose last sample this is
     size = 32 << spreading[channel];
-    for (int lane = 0; lane < LANES; lane++) begin
-      int filled = sample_count[channel] + 1 - lane * size / LANES;
+    for (int lane = 0; lane < lanes; lane++) begin
+      int filled = sample_count[channel] + 1 - lane * size / lanes;
       if (filled >= size && filled % size == 0)
         window_end_cycle[window_key(segment, channel, lane, epoch[channel], filled / size - 1)] = core_cycle;
     end
@@ -413,8 +437,8 @@ module ief_tb;
   function automatic void check_order(int index);
     int channel = entries[index].channel;
     if (entries[index].status) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        int s = channel * LANES + lane;
+      for (int lane = 0; lane < LANE_SLOTS; lane++) begin
+        int s = channel * LANE_SLOTS + lane;
         while (stream_head[s] < stream_size[s] && member(s, stream_head[s]) < index) begin
           if (!entries[member(s, stream_head[s])].droppable) begin
             report_error($sformatf("status record arrived before result %s", describe_entry(member(s, stream_head[s]))));
@@ -481,17 +505,19 @@ module ief_tb;
                                entries[index].epoch, entries[index].window);
       if (window_end_cycle.exists(key)) begin
         latency_start.push_back(window_end_cycle[key]);
-        latency_case.push_back(spreading_of(index) * LANES + entries[index].lane);
+        latency_case.push_back(spreading_of(index) * LANE_SLOTS + entries[index].lane);
         window_end_cycle.delete(key);
+      end else begin
+        report_error($sformatf("no window of the stimulus ends where %s does", describe_entry(index)));
       end
     end
   endfunction
 
   function automatic void note_latency(int cycles, int which);
-    latency_windows[which / LANES][which % LANES]++;
+    latency_windows[which / LANE_SLOTS][which % LANE_SLOTS]++;
     latency_measured++;
-    if (cycles > latency_max[which / LANES][which % LANES])
-      latency_max[which / LANES][which % LANES] = cycles;
+    if (cycles > latency_max[which / LANE_SLOTS][which % LANE_SLOTS])
+      latency_max[which / LANE_SLOTS][which % LANE_SLOTS] = cycles;
   endfunction
 
   function automatic int spreading_of(int index);
@@ -726,6 +752,8 @@ module ief_tb;
     if (op != OP_PKT_RESET) begin
       rst_core_n = 1'b0;
       mark_dropped(1'b1);
+      for (int channel = 0; channel < CHANNELS; channel++)
+        check_window_count(channel);
       segment++;
       epoch = '{default: 0};
       sample_count = '{default: 0};
@@ -834,6 +862,8 @@ module ief_tb;
     powered = 1'b1;
 
     drive_stimulus();
+    for (int channel = 0; channel < CHANNELS; channel++)
+      check_window_count(channel);
 
     // Every record in, then a quiet spell for strays
     activity = "waiting for the last records";
