@@ -6,8 +6,8 @@ payload receiver, one copy per beam. It takes eight interleaved channels of
 chirp signal at one complex sample per chip, removes narrowband and bursty
 interference from each channel in the short-time spectrum, dechirps the
 cleaned signal at several timing offsets and reports the symbol peak found at
-each offset. It is one flat block in IHP SG13G2 at 130 MHz, with 14 SRAM
-macros at four lanes. The ports, words and records are in the interface
+each offset. It is one flat block in IHP SG13G2 at 130 MHz, with two lanes
+and 12 SRAM macros. The ports, words and records are in the interface
 page; this page explains how the block produces them.
 
 At 130 MHz a chip lasts 160 cycles. Each channel delivers one sample every
@@ -263,19 +263,31 @@ Latency
 -------
 
 A window that ends on a hop boundary waits 16 samples for its last frame.
-One that ends s samples into a hop waits 48 - s samples. With four lanes every
-SF7 and SF8 window starts on a hop boundary. The longest wait is at SF5, lane 1
-(offset 8), with 40 samples or 6,400 cycles, which leaves 1,792 cycles for the
-forward frame, the notch decision, two inverse frames, a 32-point lane
-transform, the peak search, the division and the crossing. At SF8 the wait is
-16 samples (2,560 cycles), and the 256-point lane transform on a single-port
-workspace (N log2 N port cycles plus a drain per stage, about 2,300 cycles)
-dominates the remaining 5,632. At three or five lanes an SF8 window can wait
-42 samples and then misses 8,192 cycles, so LANES is 2 or 4.
+One that ends s samples into a hop waits 48 - s samples. With two or four
+lanes every SF7 and SF8 window starts on a hop boundary. At two lanes the
+longest wait is at SF5, lane 1 (offset 16), with 33 samples or 5,280 cycles,
+which leaves 2,912 cycles for the forward frame, the notch decision, two
+inverse frames, a 32-point lane transform, the peak search, the division and
+the crossing. At SF8 the wait is 16 samples (2,560 cycles), and the 256-point
+lane transform on a single-port workspace (SF x (N+8) = 2,112 cycles in our
+lane) dominates the remaining 5,632. At three or five lanes an SF8 window can
+wait 42 samples and then misses 8,192 cycles, so LANES is 2 or 4.
 
-The latency run measures every SF and lane with one window in flight. Its
-largest value is the figure ``result_latency_cycles``, recorded in the README
-with the run that gave it.
+At SF5 the lane 1 window of symbol m and the lane 0 window of symbol m+1 end
+on the same frame, so one of them waits for the other, and the same holds at
+SF6. The latency run measures each SF and lane with the channelizer idle
+after each window's last sample (so no later window adds to it), and its
+largest value is the figure ``result_latency_cycles``. Run ``bench2`` of the
+RTL (signoff, bench check) gave these, in clk_core cycles:
+
+==== ========== ==========
+SF   lane 0     lane 1
+==== ========== ==========
+5    3,185      6,312
+6    3,368      3,368
+7    3,955      3,955
+8    5,250      5,250
+==== ========== ==========
 
 Throughput
 ----------
@@ -285,21 +297,47 @@ channel it runs one forward frame per hop, and for each lane window N/32
 inverse frames, one more when the window does not start on a hop boundary.
 
 ==== ========================================== ============ ==========
-SF   frames per symbol and channel (LANES=4)     engine load  lane load
+SF   frames per symbol and channel (LANES=2)     engine load  lane load
 ==== ========================================== ============ ==========
-5    1 forward + 7 inverse                       50%          37%
-6    2 + 10                                      38%          40%
-7    4 + 16                                      31%          42%
-8    8 + 32                                      31%          44%
+5    1 forward + 3 inverse                       25%          39%
+6    2 + 4                                       19%          38%
+7    4 + 8                                       19%          39%
+8    8 + 16                                      19%          42%
 ==== ========================================== ============ ==========
 
 Loads are shares of the time available at one sample every 20 cycles. The
+engine load is 2F/N for F frames a symbol, and a lane's is 8 windows a symbol
+times the lane's time per window (252, 484, 1,004 and 2,164 cycles from the
+last sample to the record at SF5 to SF8) over 160N cycles. The
 floor read-modify-write takes 64 port cycles a frame, so with eight aligned
 channels the eighth forward frame starts about 310 cycles after its last
 sample. The 72-sample history holds a frame's oldest sample for 8 samples of
 its channel after the frame completes, about 1,400 cycles at the nominal
 rate. The workload run measures ``cycles_per_1k_samples`` with the source
 always valid and the result port always ready; the goal is at most 20,000.
+
+Sizing
+------
+
+LANES is a parameter of the top, and the macro count is 8 + LANES + 2. The
+plan set LANES to 4 or 2, whichever brings the first synthesis nearer the
+planned 105,000 cells. The first synthesis of the complete RTL (7.692 ns,
+slow corner, registers kept, clock gates inferred) counted:
+
+======= ========= =================== ==================
+LANES   cells     of them registers   standard cell area
+======= ========= =================== ==================
+4       161,007   35,836              not recorded
+2       124,365   29,685              2.48 mm2
+======= ========= =================== ==================
+
+LANES is therefore 2, with 12 macros. The design is still 18% above the
+planning estimate, so the planned size is now about 125,000 cells before
+scan. The estimate was low for three units. Each lane is about 12,700 cells
+against 8,000, because the kit has no full-adder cell and every multiplier
+bit costs several cells. The detector is about 11,800 against 6,000, because
+its frame buffer was not in the estimate. The history's two 288-way read
+selects per macro channel take about 25,000 AND-OR cells on their own.
 
 Clocks, resets and modes
 ------------------------

@@ -359,52 +359,92 @@ module ief_sched #(
                         && (queue_old[c] || !status_pending[channel_of(c[4:0])]);
     end
 
-    // Older of two offers, each {valid, stamp, queue}
-    function [13:0] older;
-        input [13:0] first;
-        input [13:0] second;
-        reg   [7:0]  age;
-        begin
-            age = first[12:5] - second[12:5];
-            if (first[13] && (!second[13] || age[7]))
-                older = first;
-            else
-                older = second;
-        end
-    endfunction
-
-    function [13:0] offer;
-        input integer index;
-        begin
-            offer = {candidate[index], queue_stamp[8*index +: 8], index[4:0]};
-        end
-    endfunction
-
-    reg [13:0] group_best [0:2*LANES-1];
+    // Oldest ready window, a tree of comparisons over two cycles
+    wire [13:0] offer      [0:QUEUES-1];
+    wire [13:0] group_next [0:2*LANES-1];
+    reg  [13:0] group_best [0:2*LANES-1];
+    wire [13:0] lane_best  [0:LANES-1];
+    wire [13:0] best;
     integer g;
+
+    genvar o;
+    genvar m;
+    generate
+        for (o = 0; o < QUEUES; o = o + 1) begin : offers
+            assign offer[o] = {candidate[o], queue_stamp[8*o +: 8], o[4:0]};
+        end
+
+        for (m = 0; m < 2 * LANES; m = m + 1) begin : groups
+            localparam integer LANE  = m / 2;
+            localparam integer GROUP = m % 2;
+            wire [13:0] low;
+            wire [13:0] high;
+
+            ief_pick_older u_low (
+                .first  (offer[(4*GROUP + 0) * LANES + LANE]),
+                .second (offer[(4*GROUP + 1) * LANES + LANE]),
+                .older  (low)
+            );
+
+            ief_pick_older u_high (
+                .first  (offer[(4*GROUP + 2) * LANES + LANE]),
+                .second (offer[(4*GROUP + 3) * LANES + LANE]),
+                .older  (high)
+            );
+
+            ief_pick_older u_group (
+                .first  (low),
+                .second (high),
+                .older  (group_next[m])
+            );
+        end
+
+        for (m = 0; m < LANES; m = m + 1) begin : lanes
+            ief_pick_older u_lane (
+                .first  (group_best[2*m]),
+                .second (group_best[2*m + 1]),
+                .older  (lane_best[m])
+            );
+        end
+
+        if (LANES == 4) begin : four
+            wire [13:0] low;
+            wire [13:0] high;
+
+            ief_pick_older u_low (
+                .first  (lane_best[0]),
+                .second (lane_best[1]),
+                .older  (low)
+            );
+
+            ief_pick_older u_high (
+                .first  (lane_best[2]),
+                .second (lane_best[3]),
+                .older  (high)
+            );
+
+            ief_pick_older u_best (
+                .first  (low),
+                .second (high),
+                .older  (best)
+            );
+        end else begin : two
+            ief_pick_older u_best (
+                .first  (lane_best[0]),
+                .second (lane_best[1]),
+                .older  (best)
+            );
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (g = 0; g < 2 * LANES; g = g + 1)
                 group_best[g] <= 14'd0;
         end else begin
-            for (l = 0; l < LANES; l = l + 1)
-                for (g = 0; g < 2; g = g + 1)
-                    group_best[2*l + g] <= older(older(offer((4*g + 0) * LANES + l), offer((4*g + 1) * LANES + l)),
-                                                 older(offer((4*g + 2) * LANES + l), offer((4*g + 3) * LANES + l)));
+            for (g = 0; g < 2 * LANES; g = g + 1)
+                group_best[g] <= group_next[g];
         end
-    end
-
-    reg [13:0] lane_best [0:LANES-1];
-    reg [13:0] best;
-
-    always @(*) begin
-        for (l = 0; l < LANES; l = l + 1)
-            lane_best[l] = older(group_best[2*l], group_best[2*l + 1]);
-        if (LANES == 4)
-            best = older(older(lane_best[0], lane_best[1]), older(lane_best[2], lane_best[3]));
-        else
-            best = older(lane_best[0], lane_best[1]);
     end
 
     reg       choice_valid;
