@@ -25,6 +25,35 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Ports that the locked budgets leave out. The clock and reset pins take the
+# same driver as the data ports, and in shift the functional ports keep
+# their functional budgets on the 40 ns shift clocks.
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "chan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+output_ns = [0.0, 2.7]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
