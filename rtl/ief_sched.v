@@ -128,28 +128,10 @@ module ief_sched #(
     localparam QUEUES = 8 * LANES;
     localparam PAYLOAD = 43;
 
-    // Queue numbering, channel-major
-    function [4:0] queue_of;
-        input [2:0] channel;
-        input [1:0] lane;
-        begin
-            queue_of = (LANES == 4) ? {channel, lane} : {1'b0, channel, lane[0]};
-        end
-    endfunction
-
-    function [2:0] channel_of;
-        input [4:0] queue;
-        begin
-            channel_of = (LANES == 4) ? queue[4:2] : queue[3:1];
-        end
-    endfunction
-
-    function [1:0] lane_of;
-        input [4:0] queue;
-        begin
-            lane_of = (LANES == 4) ? queue[1:0] : {1'b0, queue[0]};
-        end
-    endfunction
+    // Queues are numbered channel-major, queue = channel * LANES + lane.
+    // Plain expressions stand here in place of functions, because one
+    // function shared by clocked and combinational blocks read back wrongly
+    // in the mutation tools' netlist.
 
     integer c;
     integer l;
@@ -227,6 +209,8 @@ module ief_sched #(
             window_stamp <= window_stamp + 1'b1;
     end
 
+    wire [4:0] window_queue_index = (LANES == 4) ? {window_channel, window_lane} : {1'b0, window_channel, window_lane[0]};
+
     genvar q;
     generate
         for (q = 0; q < QUEUES; q = q + 1) begin : lane_queue
@@ -239,7 +223,7 @@ module ief_sched #(
             ) u_queue (
                 .clk              (clk),
                 .rst_n            (rst_n),
-                .push             (window_push && queue_of(window_channel, window_lane) == INDEX),
+                .push             (window_push && window_queue_index == INDEX),
                 .push_payload     ({window_input, window_seq, window_phase, window_sf,
                                     window_mode, window_notch_count}),
                 .push_stamp       (window_stamp),
@@ -269,8 +253,10 @@ module ief_sched #(
     endgenerate
 
     // Slot hold query
+    wire [4:0] query_queue_base = (LANES == 4) ? {query_channel, 2'b00} : {1'b0, query_channel, 1'b0};
+
     always @(posedge clk) begin
-        query_held <= |queue_held[queue_of(query_channel, 2'd0) +: LANES];
+        query_held <= |queue_held[query_queue_base +: LANES];
     end
 
     // Restarts and status records
@@ -287,7 +273,7 @@ module ief_sched #(
     always @(*) begin
         restart_drops = 4'd0;
         for (l = 0; l < LANES; l = l + 1)
-            restart_drops = restart_drops + {2'd0, queue_drops[2 * queue_of(restart_channel, l[1:0]) +: 2]};
+            restart_drops = restart_drops + {2'd0, queue_drops[2 * (restart_channel * LANES + l) +: 2]};
         for (c = 0; c < 8; c = c + 1) begin
             accepts[c] = 3'd0;
             for (l = 0; l < LANES; l = l + 1)
@@ -355,8 +341,8 @@ module ief_sched #(
     always @(*) begin
         for (c = 0; c < QUEUES; c = c + 1)
             candidate[c] = queue_valid[c] && !queue_started[c] && queue_detected[c]
-                        && win_ready[lane_of(c[4:0])]
-                        && (queue_old[c] || !status_pending[channel_of(c[4:0])]);
+                        && win_ready[c % LANES]
+                        && (queue_old[c] || !status_pending[c / LANES]);
     end
 
     // Oldest ready window, a tree of comparisons over two cycles
@@ -482,8 +468,8 @@ module ief_sched #(
     reg  [3:0]  run_first_slot;
     reg  [3:0]  run_frame_count;
 
-    wire [2:0]  run_channel = channel_of(window_queue);
-    wire [1:0]  run_lane = lane_of(window_queue);
+    wire [2:0]  run_channel = (LANES == 4) ? window_queue[4:2] : window_queue[3:1];
+    wire [1:0]  run_lane = (LANES == 4) ? window_queue[1:0] : {1'b0, window_queue[0]};
     wire [3:0]  run_frames = (4'd1 << run_sf) + {3'd0, run_phase != 2'd0};
     wire [3:0]  run_start_slot = run_first_slot + run_frame_count - run_frames;
     wire        run_last = frame_number == run_frames - 1'b1;
@@ -782,6 +768,7 @@ module ief_sched #(
                                - {5'd0, sample_phase, 3'd0};
     wire [9:0] symbol_length = 10'd32 << sample_sf;
     wire       sample_inside = !sample_position[9] && sample_position < symbol_length;
+    wire [4:0] sample_queue = (LANES == 4) ? {sample_channel, sample_lane} : {1'b0, sample_channel, sample_lane[0]};
     wire       inverse_out = out_valid && out_inverse;
 
     always @(posedge clk or negedge rst_n) begin
@@ -793,7 +780,7 @@ module ief_sched #(
             for (l = 0; l < LANES; l = l + 1)
                 smp_valid[l] <= inverse_out && sample_inside && sample_lane == l[1:0];
             pop_pulse <= inverse_out && out_last && sample_window_end;
-            pop_queue <= queue_of(sample_channel, sample_lane);
+            pop_queue <= sample_queue;
         end
     end
 
