@@ -1,4 +1,4 @@
-# Build from RTL to detailed placement; every output lands under build/
+# Build from RTL to the routed layout; every output lands under build/
 
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
@@ -9,6 +9,8 @@ RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -31,15 +33,43 @@ CORE_CHAINS := 15
 # Placement
 PLACE_DENSITY := 0.65
 
+# Clock trees
+CTS_MAX_SKEW := 0.3
+CTS_SINK_SLEW := 0.22
+CTS_SETTINGS := $(CTS_MAX_SKEW) $(CTS_SINK_SLEW)
+
+# Repair behind the trees
+SLEW_MARGIN := 20
+CAP_MARGIN := 10
+SETUP_MARGIN := 0.1
+HOLD_MARGIN := 0.1
+REPAIR_SETTINGS := $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
+
+# Routing
+FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+ROUTE_SETTINGS := $(SIGNAL_LAYERS)
+
+# Clock limits for the report
+LATENCY_LIMIT := 3.0
+SKEW_LIMIT := 0.6
+HOLD_SHARE_LIMIT := 2.0
+
 export PLATFORM_DIR SRAM_DIR MACROS THREADS FLOW_DIR CORE_UTILIZATION ASPECT CORE_MARGIN \
-	WEST_STRIP MACRO_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY
+	WEST_STRIP MACRO_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
+	CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: synth floorplan place picture check-floorplan clean-flow FORCE
+.PHONY: synth floorplan place cts global-route route final clock-report eqcheck picture \
+	check-floorplan clean-flow FORCE
 
 synth: $(SYNTH_DIR)/cell_count.txt
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
 place: $(FLOW_BUILD)/6_detail_place.odb
+cts: $(FLOW_BUILD)/8_post_cts.odb
+global-route: $(FLOW_BUILD)/9_global_route.odb
+route: $(FLOW_BUILD)/10_detail_route.odb
+final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
+clock-report: $(FLOW_BUILD)/clock_report.txt
 picture: $(FLOW_BUILD)/placed.png
 check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/6_detail_place.def \
@@ -58,6 +88,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(MACROS))
 
 include tools/flow.mk
+include tools/checks.mk
 
 $(SYNTH_DIR)/cell_count.txt: $(SYNTH_DIR)/ief.v
 	awk '$$3 ~ /^sg13g2_/ { all += $$1; if ($$3 !~ /^sg13g2_(buf|inv)_/) logic += $$1 } \
@@ -103,8 +134,64 @@ $(FLOW_BUILD)/6_detail_place.odb: STAGE_INPUT = $(FLOW_BUILD)/5_scan_stitch.odb
 $(FLOW_BUILD)/6_detail_place.odb: $(FLOW_BUILD)/6_detail_place.sha256
 	$(call layout_stage,$(FLOW_DIR)/detail_place.tcl)
 
+$(FLOW_BUILD)/7_cts.sha256: $(FLOW_BUILD)/6_detail_place.odb FORCE
+	$(call content_stamp,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load_corners.tcl $(SDC_FUNC),$(CTS_SETTINGS))
+$(FLOW_BUILD)/7_cts.odb: STAGE_INPUT = $(FLOW_BUILD)/6_detail_place.odb
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/7_cts.sha256
+	$(call layout_stage,$(FLOW_DIR)/cts.tcl)
+
+$(FLOW_BUILD)/8_post_cts.sha256: $(FLOW_BUILD)/7_cts.odb FORCE
+	$(call content_stamp,$< $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/load_corners.tcl $(SDC_FUNC),$(REPAIR_SETTINGS))
+$(FLOW_BUILD)/8_post_cts.odb: STAGE_INPUT = $(FLOW_BUILD)/7_cts.odb
+$(FLOW_BUILD)/8_post_cts.odb: $(FLOW_BUILD)/8_post_cts.sha256
+	$(call layout_stage,$(FLOW_DIR)/post_cts.tcl)
+
+$(FLOW_BUILD)/9_global_route.sha256: $(FLOW_BUILD)/8_post_cts.odb FORCE
+	$(call content_stamp,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl $(SDC_FUNC) $(ROUTE_HOOKS),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
+$(FLOW_BUILD)/9_global_route.odb: STAGE_INPUT = $(FLOW_BUILD)/8_post_cts.odb
+$(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/9_global_route.sha256
+	$(call layout_stage,$(FLOW_DIR)/global_route.tcl)
+
+$(FLOW_BUILD)/10_detail_route.sha256: $(FLOW_BUILD)/9_global_route.odb FORCE
+	$(call content_stamp,$< $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/load_corners.tcl $(SDC_FUNC),$(ROUTE_SETTINGS))
+$(FLOW_BUILD)/10_detail_route.odb: STAGE_INPUT = $(FLOW_BUILD)/9_global_route.odb
+$(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/10_detail_route.sha256
+	$(call layout_stage,$(FLOW_DIR)/detail_route.tcl)
+
+$(FLOW_BUILD)/final.sha256: $(FLOW_BUILD)/10_detail_route.odb FORCE
+	$(call content_stamp,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/load_corners.tcl $(SDC_FUNC),$(FILL_CELLS))
+$(FLOW_BUILD)/final.odb: STAGE_INPUT = $(FLOW_BUILD)/10_detail_route.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha256
+	$(call layout_stage,$(FLOW_DIR)/finish.tcl)
+
+$(FLOW_BUILD)/clock_report.txt: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/clock_report.tcl
+	$(call clock_report,$(LATENCY_LIMIT),$(SKEW_LIMIT),$(HOLD_SHARE_LIMIT))
+
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/6_detail_place.odb $(FLOW_DIR)/picture.tcl
 	$(call picture,$(FLOW_DIR)/picture.tcl)
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD)
+
+# Checks
+SIGNOFF_JOBS ?= 6
+CONFIG := signoff/ief.toml
+
+model-check:
+	python3 model/check_model.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bench
+
+early: $(FLOW_BUILD)/6_detail_place.odb
+	signoff run $(CONFIG) --early $(FLOW_BUILD)/6_detail_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+
+# Continuous integration: every step must pass, and the last line counts them
+CI_STEPS := model-check bench synth place check-floorplan early xcheck-rtl
+
+ci:
+	@passed=0; for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step || { echo "ci: $$passed passed, 1 failed"; exit 1; }; \
+		passed=$$((passed + 1)); \
+	done; echo "ci: $$passed passed, 0 failed"
