@@ -195,3 +195,7 @@ ci:
 		$(MAKE) --no-print-directory $$step || { echo "ci: $$passed passed, 1 failed"; exit 1; }; \
 		passed=$$((passed + 1)); \
 	done; echo "ci: $$passed passed, 0 failed"
+
+# The README's picture, reduced from the flow's layout picture
+doc/layout.png: $(FLOW_BUILD)/placed.png
+	convert $< -resize 560x -colors 32 PNG8:$@
