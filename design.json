@@ -1,18 +1,42 @@
 {
   "top": "ief",
-  "files": ["rtl/*.v"],
+  "files": [
+    "rtl/*.v"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.692, "target_ns": 7.692},
-    {"port": "clk_pkt", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 7.692,
+      "target_ns": 7.692
+    },
+    {
+      "port": "clk_pkt",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_pkt_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_pkt_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ief_tb",
-    "files": ["tb/ief_tb.sv"],
+    "files": [
+      "tb/ief_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -24,7 +48,8 @@
       "+test=stall",
       "+test=reset_core",
       "+test=reset_pkt",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",
@@ -35,7 +60,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_1k_samples", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_1k_samples",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

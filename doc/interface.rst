@@ -203,5 +203,7 @@ three cycles of the slower clock, the peer synchronizer and the pointer
 synchronizers of the FIFO. The first transfer after a reset is accepted on the
 first edge at which the port shows ready again.
 
-In test_mode the reset synchronizers are bypassed, and the reset ports act
-directly.
+After rst_pkt_n rises, a record that a lane holds is offered within ten
+clk_pkt cycles. In test_mode the reset synchronizers are bypassed, and the
+reset ports act directly, so each port returns two cycles of its own clock
+sooner than in functional mode.

@@ -474,6 +474,8 @@ stall       a long result-port stall, then release, with the hold-offs acting
 reset_core  core reset alone in mid-traffic, with a word offered in the first cycle after it
 reset_pkt   result-side reset alone in mid-traffic
 reset_both  both resets together at the minimum length, at each phase of a FIFO transfer
+test_mode   each reset in functional mode and with test_mode at 1, which bypasses the reset
+            synchronizers and must bring each port back two cycles sooner
 =========== ======================================================================================
 
 Units

@@ -127,8 +127,8 @@ class Run:
         self.sf = [0] * CHANNELS
         self.position = [0] * CHANNELS
 
-    def pkt_reset(self):
-        self.op(OP_PKT_RESET)
+    def pkt_reset(self, gap=0):
+        self.op(OP_PKT_RESET, gap)
 
     def stall(self, cycles):
         self.op(OP_STALL, 0, cycles)
@@ -209,7 +209,7 @@ def config(run):
     """Configuration words on every channel and field, mid-window and at frame boundaries."""
     plans = [
         # (samples before the word, fields)
-        [(200, dict(sf=1, mode=0, hit_ratio=0, tag=0x01)),
+        [(220, dict(sf=1, mode=0, hit_ratio=0, tag=0x01)),
          (48 + 7 * HOP, dict(sf=0, mode=3, hit_ratio=31, notch_count=7, lookback=7, tag=0x02))],
         [(171, dict(sf=2, mode=1, blank_ratio=0, notch_count=1, lookback=0, tag=0x11)),
          (0, dict(sf=2, mode=2, blank_ratio=31, notch_count=0, lookback=5, tag=0x12))],
@@ -235,11 +235,13 @@ def config(run):
         streams[channel] = signal.samples()
 
     # Each word follows its channel's sample directly, so a word planned at
-    # 48 + 32b samples arrives right after frame b is complete.
+    # 48 + 32b samples arrives right after frame b is complete. Channels join
+    # one round apart, so a restart can fall between frame ends of the others.
     pending = {channel: list(plan) for channel, plan in enumerate(plans)}
-    for t in range(length):
+    for t in range(length + CHANNELS):
         for channel in range(CHANNELS):
-            run.sample(channel, streams[channel][t])
+            if 0 <= t - channel < length:
+                run.sample(channel, streams[channel][t - channel])
             while pending[channel] and run.position[channel] == pending[channel][0][0]:
                 run.configure(channel, **pending[channel].pop(0)[1])
 
@@ -370,7 +372,29 @@ def reset_both(run):
             run.both_reset()
 
 
-RUNS = [workload, latency, config, excision, startup, stall, reset_core, reset_pkt, reset_both]
+def test_mode(run):
+    """Each reset in functional mode and then in test mode, the result-side ones with records waiting."""
+    def traffic(length):
+        run.interleave({c: channel_signal(run.rng, length, 0).samples() for c in range(CHANNELS)})
+
+    traffic(96)
+    run.wait()
+
+    # Each stall outlasts its 48 samples and the gap after them, so the lanes
+    # hold records behind the full result FIFO when the result-side reset comes
+    for _ in range(2):
+        run.stall(9000)
+        traffic(48)
+        run.pkt_reset(gap=2000)
+        traffic(96)
+        run.wait()
+    for _ in range(2):
+        traffic(96)
+        run.core_reset()
+    traffic(96)
+
+
+RUNS = [workload, latency, config, excision, startup, stall, reset_core, reset_pkt, reset_both, test_mode]
 
 
 def main():

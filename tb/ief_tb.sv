@@ -48,6 +48,7 @@ module ief_tb;
   logic res_valid;
   logic res_ready = 1'b0;
   logic [63:0] res_data;
+  logic test_mode = 1'b0;
   logic [15:0] scan_out;
 
   ief dut (
@@ -62,7 +63,7 @@ module ief_tb;
     .res_ready  (res_ready),
     .res_data   (res_data),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (16'h0000),
     .scan_out   (scan_out)
   );
@@ -74,6 +75,7 @@ module ief_tb;
   bit ready_always = 1'b0;
   real power_on_core_hold = RESET_LENGTH;
   real power_on_pkt_hold = RESET_LENGTH;
+  bit bypass_run = 1'b0;
 
   // Vectors
   logic [47:0] stimulus [STIMULUS_DEPTH];
@@ -128,6 +130,10 @@ module ief_tb;
   int unaligned_resets = 0;
   int sweep_left = 0;
   bit pkt_reset_seen = 1'b0;
+
+  // Return of each port after a reset, in edges of its clock, by mode
+  int return_edges [2][2] = '{default: '{default: -1}};
+  int bypass_checks = 0;
 
   // Result port driver
   bit ready_manual = 1'b0;
@@ -229,6 +235,24 @@ module ief_tb;
       if (largest >= 0)
         $display("FIGURE result_latency_cycles %0d", largest);
     end
+  endfunction
+
+  // Test mode
+  // The bypass removes the two-flop synchronizer from the release, so
+  // chan_ready returns exactly two clk_core edges sooner than in functional
+  // mode. The first record after a result-side reset also crosses to
+  // clk_core and back, so it comes at least two clk_pkt edges sooner.
+  function automatic void check_bypass(bit result_side);
+    string port = result_side ? "res_valid" : "chan_ready";
+    int functional = return_edges[result_side][0];
+    int bypassed = return_edges[result_side][1];
+    $display("TEST MODE %s returned %0d edges after the reset, %0d in functional mode", port, bypassed, functional);
+    bypass_checks++;
+    if (functional < 0)
+      report_error($sformatf("no reset in functional mode to compare the return of %s with", port));
+    else if (result_side ? functional - bypassed < 2 : functional - bypassed != 2)
+      report_error($sformatf("%s returned %0d edges after a reset in test mode and %0d in functional mode",
+                             port, bypassed, functional));
   endfunction
 
   // Vector files
@@ -736,13 +760,39 @@ module ief_tb;
     endcase
   endfunction
 
+  // Edges of the port's clock from the release until the port is ready or
+  // valid again. The minimum reset length covers the result side's
+  // synchronizers, so a waiting record must be offered within that time.
+  task automatic time_return(bit result_side, bit bypass);
+    int limit = result_side ? int'(RESET_LENGTH / PKT_PERIOD) : SEEK_LIMIT;
+    int edges = 0;
+    do begin
+      if (result_side)
+        @(posedge clk_pkt);
+      else
+        @(posedge clk_core);
+      edges++;
+    end while ((result_side ? res_valid_edge : chan_ready_edge) !== 1'b1 && edges < limit);
+    if (edges == limit)
+      report_error($sformatf("%s did not return within %0d edges of a reset%s", result_side ? "res_valid" : "chan_ready",
+                             limit, result_side ? " with records waiting" : ""));
+    return_edges[result_side][bypass] = edges;
+    if (bypass) begin
+      test_mode = 1'b0;
+      check_bypass(result_side);
+    end
+  endtask
+
   task automatic apply_reset(logic [3:0] op, int position, output bit presented);
     string placement;
+    bit result_side = op == OP_PKT_RESET;
+    bit bypass = bypass_run && (result_side ? pkt_resets : core_resets) % 2 == 1;
     presented = 1'b0;
     activity = $sformatf("resetting at stimulus word %0d", position + 1);
-    wait (rst_core_n === 1'b1 && rst_pkt_n === 1'b1);
+    wait (rst_core_n === 1'b1 && rst_pkt_n === 1'b1 && test_mode === 1'b0);
     align_to_transfer(placement);
-    $display("RESET %s at %0.3f ns, %s", reset_name(op), $realtime, placement);
+    test_mode = bypass;
+    $display("RESET %s at %0.3f ns, %s%s", reset_name(op), $realtime, placement, bypass ? ", in test mode" : "");
 
     if (op != OP_CORE_RESET) begin
       rst_pkt_n = 1'b0;
@@ -765,12 +815,18 @@ module ief_tb;
     fork
       begin
         #(RESET_LENGTH);
+
+        // No clk_core edge meets a falling clk_pkt edge, so the counts are exact
+        if (bypass_run)
+          @(negedge clk_pkt);
         if (op != OP_PKT_RESET) begin
           rst_core_n = 1'b1;
           core_releases++;
         end
         if (op != OP_CORE_RESET)
           rst_pkt_n = 1'b1;
+        if (bypass_run)
+          time_return(result_side, bypass);
       end
     join_none
 
@@ -880,6 +936,8 @@ module ief_tb;
       finish_run("too few samples to measure the throughput");
     if (test_name == "latency" && latency_measured == 0)
       finish_run("no window to measure the latency on");
+    if (bypass_run && bypass_checks < 2)
+      finish_run("no reset of each kind in test mode to check");
     finish_run("");
   endtask
 
@@ -893,6 +951,7 @@ module ief_tb;
     // Longer core reset at start-up
     if (test_name == "startup")
       power_on_core_hold = 5.0 * RESET_LENGTH;
+    bypass_run = test_name == "test_mode";
 
     problem = load_vectors();
     if (problem != "")
