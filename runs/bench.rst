@@ -18,12 +18,15 @@ count latency from the accepted last sample of each window as the interface
 defines it. The 11,000 cycles per 1,000 samples is set by the ingress, which
 takes a word about every 11 cycles, against a goal of 20,000.
 
-The bench also runs from a random start state in the gate-level check. With
-Verilator's random register start (+verilator+rand+reset+2, seeds 3 and 5)
-the first window of each lane after power-on comes out wrong, and later
-windows match. Running only one module's registers in two states with a
-random draw narrowed it to ief_lane_fft: with that module alone drawn at
-random the config run fails the same way, and with any one of the other modules drawn
-at random alone it passes. Giving every register of ief_lane_fft a reset did not
-cure it, so the cause is a value that is unknown in four-state simulation
-and happens to resolve right there. It is open.
+The gate-level check also runs the bench from random start states. With
+Verilator's random register start (+verilator+rand+reset+2) the bench of
+commit e2c607e passes seeds 1 to 3 and 5 to 12 of the config run and fails
+seed 4, where the first window of each lane after power-on comes out wrong
+and later windows match. In that failure lane 1's first SF5 window reports
+peak bin 157, which only a 256-point transform can give, so the lane
+received or kept a wrong spreading factor for its first window. Workload,
+excision, startup and stall fail on seed 4 too. A first bisection by
+module, drawing one module's registers at random in the simulator's
+two-state trial, pointed at ief_lane_fft, but giving every register of that
+module a reset did not change seed 4, so that lead was wrong. The cause is
+open.

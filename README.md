@@ -66,9 +66,9 @@ Closed:
 
 Open (`signoff/pending` and runs/):
 - mutants: 25 of 30 caught, one short of the bar;
-- random start state: the first window of each lane after power-on is wrong
-  in a simulation from random register contents (ief_lane_fft), so the
-  gate-level check will fail;
+- random start state: in a simulation from random register contents (one
+  seed of twelve), the first window of each lane after power-on is wrong, so
+  the gate-level check can fail (runs/bench.rst);
 - clock trees, routing, GDS, the whole sign-off run, the scan flush on the
   routed netlist, equivalence in CI and the RTL freeze;
 - the flight revision and its ECO.
