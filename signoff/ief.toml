@@ -3,10 +3,14 @@ include = "signoff/ief.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/ief.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$synth/ief.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
