@@ -134,6 +134,17 @@ proc output_net {block inst} {
     return $net
 }
 
+proc remove_unloaded_tie {net} {
+    if {$net eq "NULL"} {
+        return
+    }
+    set pins [$net getITerms]
+    if {[llength $pins] == 1 && [[[[lindex $pins 0] getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        odb::dbInst_destroy [[lindex $pins 0] getInst]
+        odb::dbNet_destroy $net
+    }
+}
+
 # Stitch
 set test_mode [[$block findBTerm test_mode] getNet]
 set and_master [$db findMaster sg13g2_and2_1]
@@ -155,9 +166,24 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     }
 
     # scan_out is held at 0 outside the scan modes.
+    # The RTL ties scan_out low. That driver goes with its net, because a
+    # Verilog netlist names the net after the port and would see two drivers.
     set port [$block findBTerm $scan_out]
-    if {[$port getNet] ne "NULL"} {
+    set old [$port getNet]
+    if {$old ne "NULL"} {
         $port disconnect
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal] && [llength [$old getITerms]] == 1} {
+                set driver [$iterm getInst]
+                set input [$driver findITerm A]
+                set tie_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+                odb::dbInst_destroy $driver
+                remove_unloaded_tie $tie_net
+            }
+        }
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
     }
     set out_net [odb::dbNet_create $block "scan_out_$chain"]
     $port connect $out_net
@@ -241,9 +267,10 @@ while {[llength $sinks] > 8} {
     set next {}
     set index 0
     foreach group [split_groups $sinks] {
-        set name "scan_en_tree_${level}_$index"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        # Buffer and net take different names, since a Verilog netlist
+        # cannot hold a cell and a wire of one name.
+        set buffer [odb::dbInst_create $block $master "scan_en_tree_${level}_$index"]
+        set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
         set x 0.0
         set y 0.0
         foreach sink $group {
