@@ -43,7 +43,8 @@ SLEW_MARGIN := 20
 CAP_MARGIN := 10
 SETUP_MARGIN := 0.1
 HOLD_MARGIN := 0.1
-REPAIR_SETTINGS := $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN)
+ROUTED_HOLD_MARGIN := 0.05
+REPAIR_SETTINGS := $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTED_HOLD_MARGIN)
 
 # Routing
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -56,7 +57,7 @@ HOLD_SHARE_LIMIT := 2.0
 
 export PLATFORM_DIR SRAM_DIR MACROS THREADS FLOW_DIR CORE_UTILIZATION ASPECT CORE_MARGIN \
 	WEST_STRIP MACRO_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
-	CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+	CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
 export SDC_FILE := $(SDC_FUNC)
 
 .PHONY: synth floorplan place cts global-route route final clock-report eqcheck picture \
@@ -69,7 +70,8 @@ cts: $(FLOW_BUILD)/8_post_cts.odb
 global-route: $(FLOW_BUILD)/9_global_route.odb
 route: $(FLOW_BUILD)/10_detail_route.odb
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
-clock-report: $(FLOW_BUILD)/clock_report.txt
+clock-report: $(FLOW_BUILD)/clock_report.pass
+eqcheck: $(BUILD)/eqcheck/pass
 picture: $(FLOW_BUILD)/placed.png
 check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/6_detail_place.def \
@@ -135,36 +137,41 @@ $(FLOW_BUILD)/6_detail_place.odb: $(FLOW_BUILD)/6_detail_place.sha256
 	$(call layout_stage,$(FLOW_DIR)/detail_place.tcl)
 
 $(FLOW_BUILD)/7_cts.sha256: $(FLOW_BUILD)/6_detail_place.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load_corners.tcl $(SDC_FUNC),$(CTS_SETTINGS))
+	$(call content_stamp,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FUNC),$(CTS_SETTINGS))
 $(FLOW_BUILD)/7_cts.odb: STAGE_INPUT = $(FLOW_BUILD)/6_detail_place.odb
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/7_cts.sha256
 	$(call layout_stage,$(FLOW_DIR)/cts.tcl)
 
 $(FLOW_BUILD)/8_post_cts.sha256: $(FLOW_BUILD)/7_cts.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/load_corners.tcl $(SDC_FUNC),$(REPAIR_SETTINGS))
+	$(call content_stamp,$< $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FUNC),$(REPAIR_SETTINGS))
 $(FLOW_BUILD)/8_post_cts.odb: STAGE_INPUT = $(FLOW_BUILD)/7_cts.odb
 $(FLOW_BUILD)/8_post_cts.odb: $(FLOW_BUILD)/8_post_cts.sha256
 	$(call layout_stage,$(FLOW_DIR)/post_cts.tcl)
 
 $(FLOW_BUILD)/9_global_route.sha256: $(FLOW_BUILD)/8_post_cts.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl $(SDC_FUNC) $(ROUTE_HOOKS),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
+	$(call content_stamp,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FUNC) $(ROUTE_HOOKS),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
 $(FLOW_BUILD)/9_global_route.odb: STAGE_INPUT = $(FLOW_BUILD)/8_post_cts.odb
 $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/9_global_route.sha256
 	$(call layout_stage,$(FLOW_DIR)/global_route.tcl)
 
 $(FLOW_BUILD)/10_detail_route.sha256: $(FLOW_BUILD)/9_global_route.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/load_corners.tcl $(SDC_FUNC),$(ROUTE_SETTINGS))
+	$(call content_stamp,$< $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FUNC) $(ROUTE_HOOKS),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS) $(DETAILED_ROUTE_ARGS))
 $(FLOW_BUILD)/10_detail_route.odb: STAGE_INPUT = $(FLOW_BUILD)/9_global_route.odb
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/10_detail_route.sha256
 	$(call layout_stage,$(FLOW_DIR)/detail_route.tcl)
 
 $(FLOW_BUILD)/final.sha256: $(FLOW_BUILD)/10_detail_route.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/load_corners.tcl $(SDC_FUNC),$(FILL_CELLS))
+	$(call content_stamp,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FUNC),$(FILL_CELLS))
 $(FLOW_BUILD)/final.odb: STAGE_INPUT = $(FLOW_BUILD)/10_detail_route.odb
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha256
 	$(call layout_stage,$(FLOW_DIR)/finish.tcl)
 
-$(FLOW_BUILD)/clock_report.txt: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/clock_report.tcl
+$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb tools/gds.tcl
+	$(call gds,tools/gds.tcl)
+
+$(FLOW_BUILD)/clock_report.pass: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/via_resistance.tcl
 	$(call clock_report,$(LATENCY_LIMIT),$(SKEW_LIMIT),$(HOLD_SHARE_LIMIT))
 
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/6_detail_place.odb $(FLOW_DIR)/picture.tcl

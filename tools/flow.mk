@@ -17,3 +17,53 @@ layout_stage = STAGE_INPUT=$(STAGE_INPUT) STAGE_OUTPUT=$(basename $@) $(LAYOUT) 
 
 picture = STAGE_INPUT=$(basename $<).def STAGE_OUTPUT=$(basename $@) $(PICTURE) $(1) > $(basename $@).log 2>&1 \
 	|| (tail -30 $(basename $@).log; exit 1)
+
+# Hooks and options of the router's own, by stage
+TRUNK_LAYERS_TCL := tools/trunk_layers.tcl
+ROUTED_REPAIR_TCL := tools/routed_repair.tcl
+ROUTE_HOOKS := $(TRUNK_LAYERS_TCL) $(ROUTED_REPAIR_TCL)
+# Detailed routing stops after this many seconds, with what is left reported
+# as violations, so that a long run still leaves a database to read.
+DETAILED_ROUTE_ARGS := -droute_time_limit 3300
+export TRUNK_LAYERS_TCL ROUTED_REPAIR_TCL DETAILED_ROUTE_ARGS
+
+gds = STAGE_INPUT=$< STAGE_OUTPUT=$@ $(LAYOUT) $(1) > $(basename $@).gds.log 2>&1 \
+	|| (tail -30 $(basename $@).gds.log; exit 1)
+
+# Clock report
+# $(1) to $(3) are the limits on insertion delay, skew and the hold buffers' share of cell area.
+# The report is written either way; the stamp only on a pass.
+clock_report = rm -f $@ $(basename $@).txt; \
+	STAGE_INPUT=$< REPORT=$(basename $@).txt LATENCY_LIMIT=$(1) SKEW_LIMIT=$(2) HOLD_SHARE_LIMIT=$(3) \
+	$(LAYOUT) $(FLOW_DIR)/clock_report.tcl > $(basename $@).log 2>&1; status=$$?; \
+	cat $(basename $@).txt 2>/dev/null || tail -20 $(basename $@).log; \
+	test $$status -eq 0 && touch $@
+
+# Equivalence of the final netlist with the RTL
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with every input one level down. Both sides
+# lose scan_out, which the RTL ties low and the chains drive.
+EQCHECK_DIR := $(BUILD)/eqcheck
+EQCHECK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
+EQCHECK_NETLIST ?= $(FLOW_BUILD)/final.v
+
+$(EQCHECK_DIR)/ref/ief.v: $(RTL_FILES)
+	mkdir -p $(dir $@)
+	gatesyn ref --top ief $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
+		--findings $(EQCHECK_DIR)/ref/findings.txt -o $@ $(RTL_FILES) > $(EQCHECK_DIR)/ref/ref.log 2>&1 \
+		|| (tail -20 $(EQCHECK_DIR)/ref/ref.log; exit 1)
+
+$(EQCHECK_DIR)/net/ief.v: $(EQCHECK_NETLIST) scripts/drop_port.py
+	mkdir -p $(dir $@)
+	python3 scripts/drop_port.py $< $@ --port scan_out
+
+# Only exit 0 passes: 2 means no answer, which can hide a real difference.
+$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/ref/ief.v $(EQCHECK_DIR)/net/ief.v tools/eqcheck.yaml $(SYNTH_DIR)/stages
+	rm -rf $@ $(EQCHECK_DIR)/stages $(EQCHECK_DIR)/lib $(EQCHECK_DIR)/job
+	mkdir -p $(EQCHECK_DIR)/lib $(EQCHECK_DIR)/job
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/stages
+	cp $(EQCHECK_LIBS) $(EQCHECK_DIR)/lib/
+	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job/ief.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && { eqcheck --config job/ief.yaml > run.log 2>&1; status=$$?; \
+		tail -5 run.log; test $$status -eq 0; }
+	touch $@
