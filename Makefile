@@ -60,6 +60,8 @@ export PLATFORM_DIR SRAM_DIR MACROS THREADS FLOW_DIR CORE_UTILIZATION ASPECT COR
 	CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
 export SDC_FILE := $(SDC_FUNC)
 
+# route-gate is a check, not a file
+.PHONY: route-gate
 .PHONY: synth floorplan place cts global-route route final clock-report eqcheck picture \
 	check-floorplan clean-flow FORCE
 
@@ -194,7 +196,13 @@ early: $(FLOW_BUILD)/6_detail_place.odb
 	signoff run $(CONFIG) --early $(FLOW_BUILD)/6_detail_place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
 
 # Continuous integration: every step must pass, and the last line counts them
-CI_STEPS := model-check bench synth place check-floorplan early xcheck-rtl
+# The routed layout, held to the router's markers, the final repair's slack
+# and the clock report, with misses passing only where signoff/pending lists them
+route-gate: final
+	-$(MAKE) --no-print-directory clock-report
+	python3 scripts/route_gate.py --flow $(FLOW_BUILD)
+
+CI_STEPS := model-check bench synth place check-floorplan early xcheck-rtl route-gate
 
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

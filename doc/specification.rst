@@ -379,22 +379,23 @@ Floorplan
 ---------
 
 The die is a rectangle 1.3 wide to 1 high, sized so that the synthesized
-cells with scan and the macros fill 62% of the core. The macros take
-1.67 mm2 (eight rings of 0.150 mm2, four workspaces of 0.093 mm2, floor and
-mask of 0.049 mm2 each). At the planning estimate of 2.3 mm2 of cells the core
-is 6.41 mm2, about 2.89 x 2.22 mm.
+cells with scan and the macros fill 62% of the core. At two lanes the macros
+take 1.49 mm2 (eight rings of 0.150 mm2, two workspaces of 0.093 mm2, floor
+and mask of 0.049 mm2 each) and the cells with scan 2.91 mm2, so the core is
+3039.84 x 2332.26 um and the die 3060.00 x 2354.94 um (7.21 mm2) with a 10 um
+margin. The plan's estimate of 2.3 mm2 of cells gave 2.89 x 2.22 mm.
 
 ::
 
   +----------------------------------------------------------------------+
   |  ring0  N          |  ring1  N          |        |  ws0  N            |
-  |  macro channel A: history of channels   |        |  lanes 0 and 1     |
-  |  0-3, ring ports, read and write buses  | spine: |  ws1  FS           |
-  |  ring2  FS         |  ring3  FS         | engine |  floor, mask,      |
-  |  ring4  N          |  ring5  N          | detect |  egress    res_*   |
-  |  macro channel B: history of channels   | excise |  ws2  N            |
-  |  4-7, ring ports, read and write buses  |        |  lanes 2 and 3     |
-  |  ring6  FS         |  ring7  FS         |        |  ws3  FS           |
+  |  macro channel A: history of channels   |        |                    |
+  |  0-3, ring ports, read and write buses  | spine: |  lanes 0 and 1     |
+  |  ring2  FS         |  ring3  FS         | engine |                    |
+  |  ring4  N          |  ring5  N          | detect |  ws1  FS           |
+  |  macro channel B: history of channels   | excise |  floor  N          |
+  |  4-7, ring ports, read and write buses  |        |  egress     res_*  |
+  |  ring6  FS         |  ring7  FS         |        |  mask   FS         |
   +----------------------------------------------------------------------+
     clk_core (southwest corner)          scan_* (south)
 
@@ -402,16 +403,17 @@ Rings stand in four rows of two west of a vertical spine of logic. The
 macros' pins are all on one long edge, so orientations are N and FS only:
 each pin edge faces logic, and each macro's Metal4 supply pins run north to
 south under the Metal5 straps. Rows 1 and 2 face macro channel A, rows 3 and
-4 face macro channel B. A strip of about 30 um along the west edge joins the
-two macro channels for the ingress. Each macro channel holds the history of
-four channels, so that neither passes about 55% density. The spine holds the
-engine, detector and excision. The east column holds the workspaces in two
-facing pairs with the lanes between each pair, and between the pairs the
-floor and mask memories beside the egress and the result port.
+4 face macro channel B. A strip of 30 um along the west edge joins the two
+macro channels for the ingress. Each macro channel holds the history of four
+channels. The spine holds the engine, detector and excision. The east column
+holds the two workspaces facing each other with the lanes between them, and
+below them the floor and mask memories facing each other across the egress
+band, beside the result port. The floor memory keeps a 20 um gap to the
+workspace above it, because abutting macros short their supply pins.
 
 Across a row, the west strip, three macro columns of 784.48 um, three gaps of
 20 um and the spine fill the width, so the spine is what the outline leaves,
-about 440 um at the estimate. Each ring's read register feeds an AND-OR bus
+596 um at two lanes. Each ring's read register feeds an AND-OR bus
 along its macro channel, and the spine sees one registered 64-bit bus from
 each macro channel. Write data and addresses go out along the same channels
 as one registered broadcast.

@@ -124,7 +124,7 @@ set workspaces [lsort -dictionary [lmap cell [get_cells lanes*.u_lane.*macro] {g
 set pairs [expr {[llength $workspaces] / 2}]
 set east [expr {$core_right - $workspace_width}]
 set spine_width [expr {$east - $macro_gap - ($column2 + $ring_width + $macro_gap)}]
-set free_height [expr {$core_height - [llength $workspaces] * $workspace_height - 2 * $table_height}]
+set free_height [expr {$core_height - [llength $workspaces] * $workspace_height - 2 * $table_height - $macro_gap}]
 set middle_band [snap [expr {$free_height * $::env(EGRESS_SHARE)}] $row_height]
 set lane_band [expr {($free_height - $middle_band) / $pairs}]
 set y $core_top
@@ -133,8 +133,10 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     place_macro_at [lindex $workspaces [expr {2 * $pair}]] $east $y R0
     set y [expr {$y - $lane_band - $workspace_height}]
     place_macro_at [lindex $workspaces [expr {2 * $pair + 1}]] $east $y MX
+    # The floor memory keeps a gap to the workspace above it, since abutting
+    # macros short their Metal4 supply pins at the shared edge.
     if {$pair == 0} {
-        set y [expr {$y - $table_height}]
+        set y [expr {$y - $macro_gap - $table_height}]
         place_macro_at u_detect.*macro $east $y R0
         set floor_bottom $y
         set y [expr {$y - $middle_band - $table_height}]

@@ -12,23 +12,24 @@ at 130 MHz with 12 SRAM macros.
 
 ![Placed layout](doc/layout.png)
 
-The design is **not signed off**. The figures below come from commit
-`dd1b5a9` and the runs named beside them (runs/README.rst).
+The design is **not signed off**. The figures below come from the runs
+named beside them, which runs/README.rst ties to their commits.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core period, slow corner, 5% OCV, 230 ps setup uncertainty | 7.692 ns | WNS 0.00 ns after detailed placement, ideal clocks | place1 |
-| hold, both corners, 40 ps uncertainty | 0 ns | -0.46 ns before the clock tree; not yet repaired | place1 |
-| clk_core insertion delay / skew | 3.0 ns / 0.6 ns | no clock tree yet | - |
-| hold buffers | under 2% of cell area | not yet measured | - |
-| maximum transition | 1.0 ns | 33 slew and capacitance violations after placement | place1 |
+| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | func -0.098 ns (8 endpoints); shift recovery -3.28 ns | route1 (sign-off timing) |
+| hold, both corners, 40 ps uncertainty | 0 ns | func +0.027 ns at fast; shift -0.16 ns from scan_in | route1 (sign-off timing) |
+| clk_core insertion delay | 3.0 ns | 3.876 ns | route1 (clock report) |
+| clk_core skew, all sinks with macros | 0.6 ns | 0.478 ns | route1 (clock report) |
+| hold buffers | under 2% of cell area | 0.29% | route1 (clock report) |
+| maximum transition | 1.0 ns | 242 pins over at the slow corner, worst 1.91 ns | route1 (sign-off electrical) |
 | channelizer port delays (clk_core) | 2.7 ns in and out | constrained; early sign-off passes | early1 |
 | result port delays (clk_pkt) | 9 ns in and out | constrained; early sign-off passes | early1 |
 | outline, starting utilization | 1.3:1, 62% | 3060.0 x 2354.9 um die (1.299), 62.0% | place1 |
-| signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | Metal2 to Metal5; Metal5 and TopMetal1 straps | place1 |
-| static IR drop | 3% per rail | not yet measured | - |
-| throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench4 |
-| result latency | at most 8,192 cycles | 6,312 | bench4 |
+| signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps | route1 |
+| static IR drop | 3% per rail | not measured (the power check could not read the netlist) | full1 |
+| throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench5 |
+| result latency | at most 8,192 cycles | 6,312 | bench5 |
 | cells | about 105,000 planned | 124,365 after synthesis at LANES=2 | synth-l2 |
 | flight revision (0.75 ns, 60 ps hold) | signs off at its limits | not started | - |
 
@@ -40,10 +41,12 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's self-test, the sign-off command's lock,
 design, bench, coverage and mutation checks, synthesis and the layout flow
-at full size through detailed placement, the floorplan and scan check, the
-early sign-off run on the placed layout, and the four-state reset check.
-`make synth`, `make place` and `make picture` run single stages, with
-every output under `build/`.
+at full size through detailed routing, the floorplan and scan check, the
+early sign-off run on the placed layout, the four-state reset check, and a
+gate on the routed layout (router markers, the flow's final slack and the
+clock report), whose misses pass only where `signoff/pending` lists them.
+`make synth`, `make place`, `make route`, `make final` and `make picture`
+run single stages, with every output under `build/`.
 
 The project needs the installed sign-off command `signoff`, which judges the
 design against the locked limits in `signoff/ief.limits.toml` and
@@ -57,18 +60,27 @@ Closed:
 - specification, interface and design review (`doc/`), with the review
   findings R1 to R10 and S1 to S5 and the run that covers each;
 - the full RTL at two lanes, the bit-accurate reference model and the
-  self-checking bench, whose nine runs pass on the RTL with 90% line and
-  branch coverage;
+  self-checking bench, whose ten runs pass on the RTL with 90% line and
+  branch coverage and 27 of 30 drawn mutants caught;
 - constraints for the func and shift modes, which pass the early sign-off;
-- synthesis and the layout flow through detailed placement at full size,
-  meeting setup with ideal clocks, with 16 scan chains and the floorplan
-  check passing.
+- synthesis and the layout flow at full size through the clock trees,
+  detailed routing, fill and GDS, with 16 scan chains and the floorplan
+  check passing;
+- the four-state reset check on the RTL and on the synthesized netlist.
 
 Open (`signoff/pending` and runs/):
-- mutants: 25 of 30 caught, one short of the bar;
-- random start state: in a simulation from random register contents (one
-  seed of twelve), the first window of each lane after power-on is wrong, so
-  the gate-level check can fail (runs/bench.rst);
-- clock trees, routing, GDS, the whole sign-off run, the scan flush on the
-  routed netlist, equivalence in CI and the RTL freeze;
+- timing: shift-mode recovery on the core reset tree, shift hold from the
+  scan inputs, a small functional setup miss in a lane, and slew under
+  coupled extraction; the flow repairs only against the functional
+  constraints and buffers no port;
+- clk_core insertion delay of 3.88 ns against 3.0;
+- global routing still overflows the derated capacity, and the router
+  leaves DRC markers;
+- random start state: from random register contents (one seed of twelve),
+  the first window of each lane after power-on is wrong, so the gate-level
+  check can fail (runs/bench.rst);
+- equivalence of the final netlist gave no verdict within its budget, so it
+  is not in CI;
+- the whole sign-off run on the current layout, the scan flush on the routed
+  netlist and the RTL freeze;
 - the flight revision and its ECO.
