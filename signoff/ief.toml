@@ -58,6 +58,38 @@ output_ns = [0.0, 9.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.read_gray", "u_egress.write_gray"]
+reason = "Gray pointers of the result FIFO, two flip-flops in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.entries"]
+to = ["u_egress.res_data"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "core reset pin, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_pkt_n"]
+to = ["u_pkt_reset_sync.stage1", "u_pkt_reset_sync.stage2"]
+reason = "result-side reset pin, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core_reset_sync.stage2", "u_pkt_reset_sync.stage2"]
+reason = "each domain's reset reaches the other only through a synchronizer that asserts and releases on the local clock"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
