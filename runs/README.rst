@@ -80,6 +80,58 @@ The records below the table give the cause and the fix.
      - \-
      - \-
 
+   * - route1
+     - 7af7d73 (flow), layout of 22:40
+     - detailed routing, final
+     - +0.09 flow; -0.098 func, -3.28 shift (sign-off)
+     - 0.00 flow
+     - +0.05 flow; -0.16 shift (sign-off)
+     - over derated capacity at 1,439 edges
+     - 5
+     - 159,394
+     - 3.20
+   * - full1
+     - 3bd5d2e, copy of the route1 layout before the via correction
+     - whole sign-off run, stopped after timing
+     - -0.283 (sign-off)
+     - \-
+     - -0.154 shift (sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route2
+     - ec789e1
+     - detailed routing, final, sign-off timing and layout checks
+     - +0.39 flow; func met, -3.45 shift (sign-off)
+     - 0.00 flow
+     - +0.06 flow; func met, -0.106 shift (sign-off)
+     - over derated capacity in the lane band
+     - 22
+     - 379,437 with fill
+     - 3.23
+   * - cross1
+     - crossing entries on route2
+     - crossings check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - bench5, mutfix
+     - e2c607e
+     - bench (ten runs) and mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
-``early1.rst``.
+``early1.rst``, ``route1.rst`` (route1, full1), ``route2.rst`` (route2,
+cross1). bench5 and mutfix are in ``bench.rst`` and ``mutants.rst``.

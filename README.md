@@ -17,18 +17,19 @@ named beside them, which runs/README.rst ties to their commits.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | func -0.098 ns (8 endpoints); shift recovery -3.28 ns | route1 (sign-off timing) |
-| hold, both corners, 40 ps uncertainty | 0 ns | func +0.027 ns at fast; shift -0.16 ns from scan_in | route1 (sign-off timing) |
-| clk_core insertion delay | 3.0 ns | 3.876 ns | route1 (clock report) |
-| clk_core skew, all sinks with macros | 0.6 ns | 0.478 ns | route1 (clock report) |
-| hold buffers | under 2% of cell area | 0.29% | route1 (clock report) |
-| maximum transition | 1.0 ns | 242 pins over at the slow corner, worst 1.91 ns | route1 (sign-off electrical) |
+| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | func met; shift -3.45 ns setup and -2.97 ns recovery from rst_core_n | route2 (sign-off timing) |
+| hold, both corners, 40 ps uncertainty | 0 ns | func met; shift -0.106 ns at fast from scan_in | route2 (sign-off timing) |
+| clk_core insertion delay | 3.0 ns | 3.003 ns | route2 (clock report) |
+| clk_core skew, all sinks with macros | 0.6 ns | 0.704 ns | route2 (clock report) |
+| hold buffers | under 2% of cell area | 0.34% | route2 (clock report) |
+| maximum transition | 1.0 ns | 429 pins over at the slow corner, worst 2.37 ns | route2 (sign-off electrical) |
 | channelizer port delays (clk_core) | 2.7 ns in and out | constrained; early sign-off passes | early1 |
 | result port delays (clk_pkt) | 9 ns in and out | constrained; early sign-off passes | early1 |
 | outline, starting utilization | 1.3:1, 62% | 3060.0 x 2354.9 um die (1.299), 62.0% | place1 |
-| signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps | route1 |
-| static IR drop | 3% per rail | not measured (the power check could not read the netlist) | full1 |
+| signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid and macros checks pass | route2 |
+| static IR drop | 3% per rail | not measured on the current layout | - |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench5 |
+| router markers | none | 22 (13 shorts, 9 spacing) | route2 |
 | result latency | at most 8,192 cycles | 6,312 | bench5 |
 | cells | about 105,000 planned | 124,365 after synthesis at LANES=2 | synth-l2 |
 | flight revision (0.75 ns, 60 ps hold) | signs off at its limits | not started | - |
@@ -66,21 +67,29 @@ Closed:
 - synthesis and the layout flow at full size through the clock trees,
   detailed routing, fill and GDS, with 16 scan chains and the floorplan
   check passing;
-- the four-state reset check on the RTL and on the synthesized netlist.
+- the four-state reset check on the RTL and on the synthesized netlist;
+- structure, crossings, parasitics, grid and macros checks of the sign-off
+  command on the routed layout.
 
 Open (`signoff/pending` and runs/):
-- timing: shift-mode recovery on the core reset tree, shift hold from the
-  scan inputs, a small functional setup miss in a lane, and slew under
-  coupled extraction; the flow repairs only against the functional
+- timing in shift: setup and recovery from the core reset pin, which reaches
+  the registers directly when the synchronizers are bypassed, and hold from
+  the scan inputs; the flow repairs only against the functional
   constraints and buffers no port;
-- clk_core insertion delay of 3.88 ns against 3.0;
-- global routing still overflows the derated capacity, and the router
-  leaves DRC markers;
+- slew under the sign-off command's coupled extraction, mostly on the reset
+  tree;
+- clk_core insertion delay 3.003 ns against 3.0, skew 0.704 ns against 0.6;
+- 22 router markers, and global routing still overflows the derated
+  capacity in the lane band;
 - random start state: from random register contents (one seed of twelve),
   the first window of each lane after power-on is wrong, so the gate-level
   check can fail (runs/bench.rst);
 - equivalence of the final netlist gave no verdict within its budget, so it
   is not in CI;
-- the whole sign-off run on the current layout, the scan flush on the routed
-  netlist and the RTL freeze;
+- the whole sign-off run on the current layout (power, IR drop, DRC, LVS and
+  gate-level simulation have not run on it) and the RTL freeze;
 - the flight revision and its ECO.
+
+The design is flat, so the sign-off command's own timing is its flat
+timing. The scan flush shifts a pattern through all 16 chains of the routed
+netlist (`make scan-flush`), and passes on route2.
