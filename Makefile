@@ -60,8 +60,8 @@ export PLATFORM_DIR SRAM_DIR MACROS THREADS FLOW_DIR CORE_UTILIZATION ASPECT COR
 	CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
 export SDC_FILE := $(SDC_FUNC)
 
-# route-gate is a check, not a file
-.PHONY: route-gate
+# route-gate and signoff are checks, not files
+.PHONY: route-gate signoff
 .PHONY: synth floorplan place cts global-route route final clock-report eqcheck picture \
 	check-floorplan clean-flow FORCE
 
@@ -201,6 +201,13 @@ early: $(FLOW_BUILD)/6_detail_place.odb
 route-gate: final
 	-$(MAKE) --no-print-directory clock-report
 	python3 scripts/route_gate.py --flow $(FLOW_BUILD)
+
+# Whole sign-off: the routed layout, the project's own checks, then every check
+# of the sign-off command; it runs outside CI
+signoff: final
+	-$(MAKE) --no-print-directory clock-report
+	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist scan-flush SCAN_DEF=$(FLOW_BUILD)/final.def
+	signoff run $(CONFIG) -D layout=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ief
 
 CI_STEPS := model-check bench synth place check-floorplan early xcheck-rtl route-gate
 

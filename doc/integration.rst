@@ -8,8 +8,12 @@ level must provide and what it gets.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from a clean checkout into
-``build/handoff/``.
+The views below are what the block delivers. The routed layout's GDS, DEF
+and Verilog netlist are written by ``make final`` into ``build/flow/``
+(final.gds, final.def, final.v), and ``make signoff`` extracts the SPEF at
+each corner. A make target that collects the views, with the LEF abstract
+and the Liberty timing views written one corner to a session, is not yet
+written.
 
 =============== ==========================================================
 view            content
@@ -21,7 +25,7 @@ Liberty         timing views at the slow, typical and fast corners, each
                 written in a session of its own
 netlist         the final Verilog netlist, with scan
 SPEF            parasitics at each corner
-SDC             the func and shift constraints
+SDC             the func and shift constraints (``constraints/``)
 =============== ==========================================================
 
 Clocks and resets
