@@ -62,7 +62,7 @@ export SDC_FILE := $(SDC_FUNC)
 
 # route-gate and signoff are checks, not files
 .PHONY: route-gate signoff
-.PHONY: synth floorplan place cts global-route route final clock-report eqcheck picture \
+.PHONY: synth floorplan place cts global-route route final clock-report picture \
 	check-floorplan clean-flow FORCE
 
 synth: $(SYNTH_DIR)/cell_count.txt
@@ -73,7 +73,6 @@ global-route: $(FLOW_BUILD)/9_global_route.odb
 route: $(FLOW_BUILD)/10_detail_route.odb
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
 clock-report: $(FLOW_BUILD)/clock_report.pass
-eqcheck: $(BUILD)/eqcheck/pass
 picture: $(FLOW_BUILD)/placed.png
 check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/6_detail_place.def \

@@ -20,7 +20,7 @@ RESET_SETTINGS = {
 }
 
 
-# Integer helpers
+# Integer arithmetic
 
 def round_away(x):
     if x < 0:

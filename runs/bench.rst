@@ -28,5 +28,5 @@ received or kept a wrong spreading factor for its first window. Workload,
 excision, startup and stall fail on seed 4 too. A first bisection by
 module, drawing one module's registers at random in the simulator's
 two-state trial, pointed at ief_lane_fft, but giving every register of that
-module a reset did not change seed 4, so that lead was wrong. The cause is
-open.
+module a reset did not change seed 4, so the cause lies elsewhere and is
+still open.
