@@ -44,6 +44,9 @@ clock_report = rm -f $@ $(basename $@).txt; \
 # runs in the real build folder with every input one level down. Both sides
 # lose scan_out, which the RTL ties low and the chains drive.
 EQCHECK_DIR := $(BUILD)/eqcheck
+
+.PHONY: equivalence
+equivalence: $(EQCHECK_DIR)/pass
 EQCHECK_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACROS:%=$(SRAM_DIR)/lib/%_slow_1p08V_125C.lib)
 EQCHECK_NETLIST ?= $(FLOW_BUILD)/final.v
 
