@@ -135,3 +135,8 @@ Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
 ``early1.rst``, ``route1.rst`` (route1, full1), ``route2.rst`` (route2,
 cross1). bench5 and mutfix are in ``bench.rst`` and ``mutants.rst``.
+
+The CI entry (``make ci`` through ``.ci/run``) passed on a clean clone of
+commit 8b3a42f in about 50 minutes at six threads, and its routed layout
+matched route2 exactly: the same databases up to global routing, and the
+same 22 router markers, +0.390 ns setup, +0.060 ns hold and clock report.
