@@ -114,12 +114,15 @@ module ief_lane #(
     end
 
     // transform clock, stopped while idle and while the fill owns the port
+    // The gate also opens during reset, so the transform's counters are
+    // clocked while reset is asserted. A simulation whose reset net starts
+    // low sees no reset edge, and they would keep their random start value.
     wire transform_enable = (back_state == TRANSFORM) & ~fill_write;
     wire transform_clk;
 
     ief_clock_gate transform_gate (
         .clk         (clk),
-        .enable      (transform_enable),
+        .enable      (transform_enable | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (transform_clk)
     );

@@ -20,13 +20,26 @@ takes a word about every 11 cycles, against a goal of 20,000.
 
 The gate-level check also runs the bench from random start states. With
 Verilator's random register start (+verilator+rand+reset+2) the bench of
-commit e2c607e passes seeds 1 to 3 and 5 to 12 of the config run and fails
-seed 4, where the first window of each lane after power-on comes out wrong
-and later windows match. In that failure lane 1's first SF5 window reports
-peak bin 157, which only a 256-point transform can give, so the lane
-received or kept a wrong spreading factor for its first window. Workload,
-excision, startup and stall fail on seed 4 too. A first bisection by
-module, drawing one module's registers at random in the simulator's
-two-state trial, pointed at ief_lane_fft, but giving every register of that
-module a reset did not change seed 4, so the cause lies elsewhere and is
-still open.
+commit e2c607e passed seeds 1 to 3 and 5 to 12 and failed seed 4 in all ten
+runs, where the first window of each lane after power-on came out wrong and
+later windows matched. Seeds 13 to 40 of the config and workload runs failed
+on 8 more seeds.
+
+The cause is the lane's transform clock gate. The transform's count and
+stage registers have an asynchronous reset, but they sit behind the gate,
+which opens only while the lane transforms. In seed 4 the reset
+synchronizer's second stage starts at 0, so the core reset net is low from
+time zero and never has a falling edge, and the simulator clears a register
+only on such an edge or on a clock edge while reset is low. The counters
+therefore kept their random start values (lane 0 started its first window
+at stage 5, past the last SF5 stage, and lane 1 at stage 4, so its peak
+search was never cleared). The reported peak bin 157 is the inverted low
+byte of the stale peak register (0x62), not a 256-point result. In silicon
+the level-sensitive clear would act without a clock, so this is a
+simulation effect, but the gate-level check sees it just the same.
+
+The gate now also opens while reset is asserted, so the transform's
+registers are clocked during reset. Nothing changes after reset. With that
+change all ten runs pass from the default start and from seeds 1 to 40
+(400 runs), where before 110 of 120 passed for seeds 1 to 12 and 40 of 56
+for seeds 13 to 40 of the config and workload runs.
