@@ -30,6 +30,19 @@ export TRUNK_LAYERS_TCL ROUTED_REPAIR_TCL DETAILED_ROUTE_ARGS
 gds = STAGE_INPUT=$< STAGE_OUTPUT=$@ $(LAYOUT) $(1) > $(basename $@).gds.log 2>&1 \
 	|| (tail -30 $(basename $@).gds.log; exit 1)
 
+# Hand-off views
+# One session writes the abstract and the parasitics, and one each corner's
+# timing model, so that no corner's libraries are loaded beside another's.
+view_session = STAGE_INPUT=$(VIEW_SOURCE) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) VIEW_SPEF=$(2) \
+	VIEW_SDC=$(VIEW_DIR)/run/timing.sdc $(LAYOUT) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/run/$(1).log 2>&1 \
+	|| (tail -30 $(VIEW_DIR)/run/$(1).log; exit 1)
+
+$(VIEW_DIR)/ief.lef $(VIEW_DIR)/run/ief.spef &: $(VIEW_SOURCE) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/via_resistance.tcl | $(VIEW_DIR)/run
+	$(call view_session,abstract,$(VIEW_DIR)/run/ief.spef)
+
+$(VIEW_DIR)/ief_%.lib: $(VIEW_DIR)/ief.spef $(VIEW_DIR)/run/timing.sdc $(FLOW_DIR)/views.tcl
+	$(call view_session,$*,$<)
+
 # Clock report
 # $(1) to $(3) are the limits on insertion delay, skew and the hold buffers' share of cell area.
 # The report is written either way; the stamp only on a pass.
@@ -56,17 +69,30 @@ $(EQCHECK_DIR)/ref/ief.v: $(RTL_FILES)
 		--findings $(EQCHECK_DIR)/ref/findings.txt -o $@ $(RTL_FILES) > $(EQCHECK_DIR)/ref/ref.log 2>&1 \
 		|| (tail -20 $(EQCHECK_DIR)/ref/ref.log; exit 1)
 
+$(EQCHECK_DIR)/syn/ief.v: $(SYNTH_DIR)/ief.v scripts/drop_port.py
+	mkdir -p $(dir $@)
+	python3 scripts/drop_port.py $< $@ --port scan_out
+
 $(EQCHECK_DIR)/net/ief.v: $(EQCHECK_NETLIST) scripts/drop_port.py
 	mkdir -p $(dir $@)
 	python3 scripts/drop_port.py $< $@ --port scan_out
 
+# The router's setup repair rebuilds cones of logic (RSZ-9903) that the
+# synthesis stages do not lead to, and a single job from the RTL to the final
+# netlist then finds no relation between the registers. So eqcheck.yaml holds
+# two jobs: the RTL against the synthesized netlist with the stages as hints,
+# and that netlist against the final one register by register.
 # Only exit 0 passes: 2 means no answer, which can hide a real difference.
-$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/ref/ief.v $(EQCHECK_DIR)/net/ief.v tools/eqcheck.yaml $(SYNTH_DIR)/stages
+eqcheck_job = cd $$(realpath $(EQCHECK_DIR)) && { eqcheck --config job/$(1).yaml > $(1).run.log 2>&1; \
+	status=$$?; tail -5 $(1).run.log; test $$status -eq 0; }
+
+$(EQCHECK_DIR)/pass: $(EQCHECK_DIR)/ref/ief.v $(EQCHECK_DIR)/syn/ief.v $(EQCHECK_DIR)/net/ief.v tools/eqcheck.yaml \
+		$(SYNTH_DIR)/stages
 	rm -rf $@ $(EQCHECK_DIR)/stages $(EQCHECK_DIR)/lib $(EQCHECK_DIR)/job
 	mkdir -p $(EQCHECK_DIR)/lib $(EQCHECK_DIR)/job
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/stages
 	cp $(EQCHECK_LIBS) $(EQCHECK_DIR)/lib/
-	cp tools/eqcheck.yaml $(EQCHECK_DIR)/job/ief.yaml
-	cd $$(realpath $(EQCHECK_DIR)) && { eqcheck --config job/ief.yaml > run.log 2>&1; status=$$?; \
-		tail -5 run.log; test $$status -eq 0; }
+	awk '/^---$$/ { job = "layout"; next } { print > ("$(EQCHECK_DIR)/job/" job ".yaml") }' job=rtl tools/eqcheck.yaml
+	$(call eqcheck_job,rtl)
+	$(call eqcheck_job,layout)
 	touch $@
