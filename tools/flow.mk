@@ -24,7 +24,7 @@ ROUTED_REPAIR_TCL := tools/routed_repair.tcl
 ROUTE_HOOKS := $(TRUNK_LAYERS_TCL) $(ROUTED_REPAIR_TCL)
 # Detailed routing stops after this many seconds, with what is left reported
 # as violations, so that a long run still leaves a database to read.
-DETAILED_ROUTE_ARGS := -droute_time_limit 3300
+DETAILED_ROUTE_ARGS := -droute_time_limit 1200
 export TRUNK_LAYERS_TCL ROUTED_REPAIR_TCL DETAILED_ROUTE_ARGS
 
 gds = STAGE_INPUT=$< STAGE_OUTPUT=$@ $(LAYOUT) $(1) > $(basename $@).gds.log 2>&1 \
