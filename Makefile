@@ -8,6 +8,9 @@ FLOW_DIR := flow
 RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
+# The layout reads the functional mode with the test pins free
+SDC_LAYOUT := constraints/flow.sdc
+SDC_LAYOUT_FILES := $(SDC_LAYOUT) $(SDC_FUNC)
 
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
@@ -22,10 +25,11 @@ ASPECT := 1.3
 CORE_MARGIN := 10.0
 WEST_STRIP := 30.0
 MACRO_GAP := 20.0
+COLUMN_GAP := 100.0
 HALO := 10.0
 EGRESS_SHARE := 0.2
 SIGNAL_LAYERS := Metal2-Metal5
-FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(WEST_STRIP) $(MACRO_GAP) $(HALO) $(EGRESS_SHARE) $(SIGNAL_LAYERS)
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(WEST_STRIP) $(MACRO_GAP) $(COLUMN_GAP) $(HALO) $(EGRESS_SHARE) $(SIGNAL_LAYERS)
 
 # Scan
 CORE_CHAINS := 15
@@ -55,15 +59,20 @@ LATENCY_LIMIT := 3.0
 SKEW_LIMIT := 0.6
 HOLD_SHARE_LIMIT := 2.0
 
+# Hand-off views
+VIEW_SOURCE ?= $(FLOW_BUILD)/final.odb
+VIEW_DIR ?= $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typ fast
+
 export PLATFORM_DIR SRAM_DIR MACROS THREADS FLOW_DIR CORE_UTILIZATION ASPECT CORE_MARGIN \
-	WEST_STRIP MACRO_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
+	WEST_STRIP MACRO_GAP COLUMN_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
 	CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS
-export SDC_FILE := $(SDC_FUNC)
+export SDC_FILE := $(SDC_LAYOUT)
 
 # route-gate and signoff are checks, not files
 .PHONY: route-gate signoff
 .PHONY: synth floorplan place cts global-route route final clock-report picture \
-	check-floorplan clean-flow FORCE
+	check-floorplan views clean-flow FORCE
 
 synth: $(SYNTH_DIR)/cell_count.txt
 floorplan: $(FLOW_BUILD)/1_floorplan.odb
@@ -102,7 +111,7 @@ $(SYNTH_DIR)/cell_count.txt: $(SYNTH_DIR)/ief.v
 	cat $@
 
 $(FLOW_BUILD)/1_floorplan.sha256: $(SYNTH_DIR)/ief.v FORCE
-	$(call content_stamp,$< $(SDC_FUNC) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/load.tcl,$(FLOORPLAN_SETTINGS))
+	$(call content_stamp,$< $(SDC_LAYOUT_FILES) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/load.tcl,$(FLOORPLAN_SETTINGS))
 $(FLOW_BUILD)/1_floorplan.odb: STAGE_INPUT = $(SYNTH_DIR)/ief.v
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.sha256
 	$(call layout_stage,$(FLOW_DIR)/floorplan.tcl)
@@ -120,7 +129,7 @@ $(FLOW_BUILD)/3_power_grid.odb: $(FLOW_BUILD)/3_power_grid.sha256
 	$(call layout_stage,$(FLOW_DIR)/power_grid.tcl)
 
 $(FLOW_BUILD)/4_global_place.sha256: $(FLOW_BUILD)/3_power_grid.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC),$(PLACE_DENSITY))
+	$(call content_stamp,$< $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/load.tcl $(SDC_LAYOUT_FILES),$(PLACE_DENSITY))
 $(FLOW_BUILD)/4_global_place.odb: STAGE_INPUT = $(FLOW_BUILD)/3_power_grid.odb
 $(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/4_global_place.sha256
 	$(call layout_stage,$(FLOW_DIR)/global_place.tcl)
@@ -132,37 +141,37 @@ $(FLOW_BUILD)/5_scan_stitch.odb: $(FLOW_BUILD)/5_scan_stitch.sha256
 	$(call layout_stage,$(FLOW_DIR)/scan_stitch.tcl)
 
 $(FLOW_BUILD)/6_detail_place.sha256: $(FLOW_BUILD)/5_scan_stitch.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/load.tcl $(SDC_FUNC),)
+	$(call content_stamp,$< $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/load.tcl $(SDC_LAYOUT_FILES),)
 $(FLOW_BUILD)/6_detail_place.odb: STAGE_INPUT = $(FLOW_BUILD)/5_scan_stitch.odb
 $(FLOW_BUILD)/6_detail_place.odb: $(FLOW_BUILD)/6_detail_place.sha256
 	$(call layout_stage,$(FLOW_DIR)/detail_place.tcl)
 
 $(FLOW_BUILD)/7_cts.sha256: $(FLOW_BUILD)/6_detail_place.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FUNC),$(CTS_SETTINGS))
+	$(call content_stamp,$< $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_LAYOUT_FILES),$(CTS_SETTINGS))
 $(FLOW_BUILD)/7_cts.odb: STAGE_INPUT = $(FLOW_BUILD)/6_detail_place.odb
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/7_cts.sha256
 	$(call layout_stage,$(FLOW_DIR)/cts.tcl)
 
 $(FLOW_BUILD)/8_post_cts.sha256: $(FLOW_BUILD)/7_cts.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FUNC),$(REPAIR_SETTINGS))
+	$(call content_stamp,$< $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_LAYOUT_FILES),$(REPAIR_SETTINGS))
 $(FLOW_BUILD)/8_post_cts.odb: STAGE_INPUT = $(FLOW_BUILD)/7_cts.odb
 $(FLOW_BUILD)/8_post_cts.odb: $(FLOW_BUILD)/8_post_cts.sha256
 	$(call layout_stage,$(FLOW_DIR)/post_cts.tcl)
 
 $(FLOW_BUILD)/9_global_route.sha256: $(FLOW_BUILD)/8_post_cts.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FUNC) $(ROUTE_HOOKS),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
+	$(call content_stamp,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_LAYOUT_FILES) $(ROUTE_HOOKS),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
 $(FLOW_BUILD)/9_global_route.odb: STAGE_INPUT = $(FLOW_BUILD)/8_post_cts.odb
 $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/9_global_route.sha256
 	$(call layout_stage,$(FLOW_DIR)/global_route.tcl)
 
 $(FLOW_BUILD)/10_detail_route.sha256: $(FLOW_BUILD)/9_global_route.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FUNC) $(ROUTE_HOOKS),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS) $(DETAILED_ROUTE_ARGS))
+	$(call content_stamp,$< $(FLOW_DIR)/detail_route.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_LAYOUT_FILES) $(ROUTE_HOOKS),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS) $(DETAILED_ROUTE_ARGS))
 $(FLOW_BUILD)/10_detail_route.odb: STAGE_INPUT = $(FLOW_BUILD)/9_global_route.odb
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/10_detail_route.sha256
 	$(call layout_stage,$(FLOW_DIR)/detail_route.tcl)
 
 $(FLOW_BUILD)/final.sha256: $(FLOW_BUILD)/10_detail_route.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FUNC),$(FILL_CELLS))
+	$(call content_stamp,$< $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_LAYOUT_FILES),$(FILL_CELLS))
 $(FLOW_BUILD)/final.odb: STAGE_INPUT = $(FLOW_BUILD)/10_detail_route.odb
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha256
 	$(call layout_stage,$(FLOW_DIR)/finish.tcl)
@@ -177,6 +186,55 @@ $(FLOW_BUILD)/clock_report.pass: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/clock_repor
 
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/6_detail_place.odb $(FLOW_DIR)/picture.tcl
 	$(call picture,$(FLOW_DIR)/picture.tcl)
+
+# Hand-off views
+# The timing models are written without the driving cell on the inputs,
+# because some model writers count its delay into every arc, the clocks'
+# included.
+$(VIEW_DIR)/run/timing.sdc: $(SDC_FUNC) | $(VIEW_DIR)/run
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/ief.spef: $(VIEW_DIR)/run/ief.spef
+	ln -f $< $@
+
+$(VIEW_DIR)/ief.v: $(basename $(VIEW_SOURCE)).v | $(VIEW_DIR)/run
+	cp $< $@
+
+$(VIEW_DIR)/ief.gds: $(basename $(VIEW_SOURCE)).gds | $(VIEW_DIR)/run
+	cp $< $@
+
+$(VIEW_DIR)/ief_%.sdc: constraints/%.sdc | $(VIEW_DIR)/run
+	cp $< $@
+
+$(VIEW_DIR)/run:
+	mkdir -p $@
+
+VIEW_FILES := ief.lef ief.v ief.gds ief.spef ief_func.sdc ief_shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),ief_$(corner).lib)
+
+# The abstract must hold the layout's pins, supplies included, and no others.
+define LEF_PIN_CHECK
+import sys
+lef_pins = [line.split()[1] for line in open(sys.argv[1]) if line.lstrip().startswith("PIN ")]
+def_pins = []
+inside = False
+for line in open(sys.argv[2]):
+    if line.startswith("END PINS"):
+        break
+    if line.startswith("PINS "):
+        inside = True
+    elif inside and line.lstrip().startswith("- "):
+        def_pins.append(line.split()[1])
+missing = sorted(set(def_pins) - set(lef_pins))
+extra = sorted(set(lef_pins) - set(def_pins))
+print(f"pins: {len(lef_pins)} in the abstract, {len(def_pins)} in the layout")
+if missing or extra or len(lef_pins) != len(def_pins):
+    sys.exit(f"abstract pins differ from the layout: missing {missing}, extra {extra}")
+endef
+export LEF_PIN_CHECK
+
+views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
+	python3 -c "$$LEF_PIN_CHECK" $(VIEW_DIR)/ief.lef $(basename $(VIEW_SOURCE)).def
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD)
@@ -208,7 +266,7 @@ signoff: final
 	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist scan-flush SCAN_DEF=$(FLOW_BUILD)/final.def
 	signoff run $(CONFIG) -D layout=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ief
 
-CI_STEPS := model-check bench synth place check-floorplan early xcheck-rtl route-gate
+CI_STEPS := model-check bench synth place check-floorplan early xcheck-rtl route-gate equivalence views
 
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

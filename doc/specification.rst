@@ -339,6 +339,17 @@ bit costs several cells. The detector is about 11,800 against 6,000, because
 its frame buffer was not in the estimate. The history's two 288-way read
 selects per macro channel take about 25,000 AND-OR cells on their own.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 48ce9a9, whose last change opens the lane's
+transform clock gate during reset so that a gate-level run from a random
+start state clears the transform's counters. Synthesis of the frozen RTL
+gives 124,818 cells, and at 62% starting utilization the die outline is
+3060.48 x 2358.72 um, a die area of 7.219 mm2. From here on an RTL change
+needs a reason from a report, a review finding or a failing test, and the
+change and its reason are recorded in runs/.
+
 Clocks, resets and modes
 ------------------------
 
@@ -381,9 +392,10 @@ Floorplan
 The die is a rectangle 1.3 wide to 1 high, sized so that the synthesized
 cells with scan and the macros fill 62% of the core. At two lanes the macros
 take 1.49 mm2 (eight rings of 0.150 mm2, two workspaces of 0.093 mm2, floor
-and mask of 0.049 mm2 each) and the cells with scan 2.91 mm2, so the core is
-3039.84 x 2332.26 um and the die 3060.00 x 2354.94 um (7.21 mm2) with a 10 um
-margin. The plan's estimate of 2.3 mm2 of cells gave 2.89 x 2.22 mm.
+and mask of 0.049 mm2 each) and the cells with scan 2.92 mm2, so the core is
+3040.32 x 2336.04 um and the die 3060.48 x 2358.72 um (7.22 mm2) with a 10 um
+margin. The plan's estimate of 2.3 mm2 of cells gave 2.89 x 2.22 mm. These
+figures are those of the frozen RTL.
 
 ::
 
@@ -408,13 +420,24 @@ macro channels for the ingress. Each macro channel holds the history of four
 channels. The spine holds the engine, detector and excision. The east column
 holds the two workspaces facing each other with the lanes between them, and
 below them the floor and mask memories facing each other across the egress
-band, beside the result port. The floor memory keeps a 20 um gap to the
-workspace above it, because abutting macros short their supply pins.
+band, beside the result port. Floor and mask stand flush with the east
+edge, so the way down from the lanes to the egress band opens onto the
+spine. The floor memory keeps a 20 um gap to the workspace above it, because
+abutting macros short their supply pins.
 
-Across a row, the west strip, three macro columns of 784.48 um, three gaps of
-20 um and the spine fill the width, so the spine is what the outline leaves,
-596 um at two lanes. Each ring's read register feeds an AND-OR bus
-along its macro channel, and the spine sees one registered 64-bit bus from
+Across a row, the west strip of 30 um, two ring columns of 784.48 um with a
+gap of 100 um between them, a 20 um gap on each side of the spine and the
+east column fill the width, so the spine is what the outline leaves, 517 um
+at two lanes. The gap between the ring columns has no rows and carries only
+wires between the two macro channels. Global routing found about 150
+vertical wires crossing the middle rows there, mostly ring bus b's read
+data, write data and addresses, whose registers the placer keeps near the
+scheduler in channel A. With a 20 um gap the die overflowed the derated
+capacity by 3,520 tracks, 1,588 of them in the gap (route2), with 50 um by
+2,036, still 1,446 in the gap (groute3), and with 100 um by 468, 25 in the
+gap (route3).
+
+Each ring's read register feeds an AND-OR bus along its macro channel, and the spine sees one registered 64-bit bus from
 each macro channel. Write data and addresses go out along the same channels
 as one registered broadcast.
 

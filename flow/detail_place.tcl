@@ -7,6 +7,11 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# Ports
+# The scan inputs meet their first flip-flop only after the stitch, so the
+# ports are buffered here rather than ahead of placement.
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
 

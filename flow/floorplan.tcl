@@ -101,10 +101,13 @@ lassign [macro_size u_detect.*macro] table_width table_height
 
 # Rings in four rows of two west of the spine. Rows 1 and 2 face macro
 # channel A, rows 3 and 4 face channel B, and rows 2 and 3 stand back to back.
+# The gap between the two columns is wider than the others, because it is
+# the short way between the macro channels for the spine's read buses.
 set west_strip $::env(WEST_STRIP)
 set macro_gap $::env(MACRO_GAP)
+set column_gap $::env(COLUMN_GAP)
 set column1 [expr {$core_left + $west_strip}]
-set column2 [expr {$column1 + $ring_width + $macro_gap}]
+set column2 [expr {$column1 + $ring_width + $column_gap}]
 set middle [snap [expr {($core_bottom + $core_top) / 2.0}] $row_height]
 set ring_rows [list \
     [list [expr {$core_top - $ring_height}] R0] \
@@ -119,7 +122,8 @@ for {set ring 0} {$ring < 8} {incr ring} {
 
 # East column: workspaces in facing pairs with their lanes between, and the
 # floor and mask memories below the first pair, pins towards each other
-# across the egress band.
+# across the egress band. Those two stand flush with the east edge, so the
+# way from the lanes down to the egress band joins the spine.
 set workspaces [lsort -dictionary [lmap cell [get_cells lanes*.u_lane.*macro] {get_full_name $cell}]]
 set pairs [expr {[llength $workspaces] / 2}]
 set east [expr {$core_right - $workspace_width}]
@@ -136,11 +140,12 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     # The floor memory keeps a gap to the workspace above it, since abutting
     # macros short their Metal4 supply pins at the shared edge.
     if {$pair == 0} {
+        set table_east [expr {$core_right - $table_width}]
         set y [expr {$y - $macro_gap - $table_height}]
-        place_macro_at u_detect.*macro $east $y R0
+        place_macro_at u_detect.*macro $table_east $y R0
         set floor_bottom $y
         set y [expr {$y - $middle_band - $table_height}]
-        place_macro_at u_excise.*macro $east $y MX
+        place_macro_at u_excise.*macro $table_east $y MX
         set mask_bottom $y
     }
 }
@@ -162,6 +167,20 @@ foreach inst [$block getInsts] {
     odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The gap between the ring columns carries wires only, so its rows go.
+# Rails there would also need straps of their own.
+set gap_left [expr {round(($column1 + $ring_width) * $dbu)}]
+set gap_right [expr {round($column2 * $dbu)}]
+set gap_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_left && [$box xMax] <= $gap_right} {
+        odb::dbRow_destroy $row
+        incr gap_rows
+    }
+}
+puts "floorplan: $gap_rows rows removed from the column gap"
 
 # Pins
 set spine_left [expr {$column2 + $ring_width + $macro_gap}]
