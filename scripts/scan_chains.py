@@ -59,14 +59,20 @@ class Netlist:
         return self.cells[name].startswith(prefixes)
 
     def source_port(self, net):
-        """Port that drives net through buffers, or None."""
+        """Port that drives net through buffers and pairs of inverters, or
+        None. Timing repair can buffer a port's net with inverter pairs."""
+        parity = 0
         for _ in range(64):
             if net not in self.driver:
-                return net
+                return net if parity == 0 else None
             name, _pin = self.driver[net]
-            if not self.is_a(name, BUFFERS):
+            if self.is_a(name, INVERTERS):
+                parity ^= 1
+                net = self.pins[name]["A"]
+            elif self.is_a(name, BUFFERS):
+                net = self.pins[name]["A"]
+            else:
                 return None
-            net = self.pins[name]["A"]
         return None
 
     def clock_port(self, flop):
