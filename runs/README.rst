@@ -130,13 +130,66 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
+   * - bench6
+     - 48ce9a9
+     - bench (ten runs), coverage and mutants on the frozen RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - groute3
+     - 50 um column gap, flow SDC, own tie cells
+     - global routing
+     - +0.26 flow
+     - 0.00 flow
+     - +0.10 flow
+     - 2,036 tracks on 977 edges over derated capacity
+     - not routed
+     - \-
+     - \-
+   * - route3
+     - 0162602
+     - detailed routing, final, clock report
+     - +0.02 flow
+     - 0.00 flow
+     - +0.05 flow
+     - 468 tracks on 365 edges over derated capacity
+     - 12
+     - 186,531 without fill
+     - 3.41 (69% with macros)
+   * - early3
+     - 0162602, route3's placed DEF
+     - early sign-off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - full3
+     - 0162602, route3 layout
+     - whole sign-off run
+     - func -0.402, shift met (sign-off)
+     - \-
+     - met, both modes (sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
 ``early1.rst``, ``route1.rst`` (route1, full1), ``route2.rst`` (route2,
-cross1). bench5 and mutfix are in ``bench.rst`` and ``mutants.rst``.
+cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3). bench5,
+mutfix and bench6 are in ``bench.rst`` and ``mutants.rst``.
 
 The CI entry (``make ci`` through ``.ci/run``) passed on a clean clone of
-commit 8b3a42f in about 50 minutes at six threads, and its routed layout
-matched route2 exactly: the same databases up to global routing, and the
-same 22 router markers, +0.390 ns setup, +0.060 ns hold and clock report.
+commit 0162602 (ci3) in 70 minutes at six threads, all ten steps, and its
+layout equals route3 up to global routing. Detailed routing at six threads
+placed 9 antenna diodes fewer than route3's run at eight, with the same 12
+markers, final slack and clock report (runs/route3.rst). Before that, CI
+passed on a clean clone of commit 8b3a42f and matched route2 exactly.

@@ -43,3 +43,9 @@ registers are clocked during reset. Nothing changes after reset. With that
 change all ten runs pass from the default start and from seeds 1 to 40
 (400 runs), where before 110 of 120 passed for seeds 1 to 12 and 40 of 56
 for seeds 13 to 40 of the config and workload runs.
+
+bench6 ran the sign-off command's lock, design, bench, coverage and mutants
+checks on commit 48ce9a9, the frozen RTL with the transform gate open during
+reset. All ten runs pass at 11,000 cycles per 1,000 samples and a largest
+latency of 6,312 cycles, lines are 97.6% covered and branches 95.9%, and the
+mutation draws catch 27 of 30 (all) and 14 of 20 (control), as before.

@@ -31,3 +31,11 @@ caught) and the general draw caught 25 of 30, one short of the 85% bar::
 The prover could not try the survivors because the design holds cells it
 cannot model (the clock-gate latches). The survivors are in the pending
 list with their reasons.
+
+bench6, on the frozen RTL of commit 48ce9a9, caught 27 of 30 (all) and 14
+of 20 (control) again, with the same survivors. They stay listed in the
+sign-off report of that run (build/signoff/bench6/mutants/mutants.csv): a
+'~we' stuck at 1 in a ring SRAM wrapper, a constant bit of a hit-count
+index in the excision, the never-reset read_pending of a ring port, and six
+control mutants in the excision, ingress, engine and window queue. Better
+tests for them are still to be written.

@@ -76,3 +76,56 @@ same place. Lane 0's workspace has the same cluster facing down and routes
 clean. A trial that moved lane 1's workspace up by 0.32 um, to put its pin
 edge 0.08 um outside a Metal3 track as lane 0's is, made it worse (68 markers
 along the whole edge after five passes), so it was dropped.
+
+Result
+------
+
+route3 is the flow of commit 0162602. At the end of detailed routing and
+repair on extracted wires the flow reads::
+
+    worst slack max 0.02      (setup, slow corner)
+    worst slack min 0.05      (hold, fast corner)
+    12 router markers, all at lane 1's workspace pin cluster
+    clk_core insertion delay  3.062 ns  limit 3.000 ns
+    clk_core skew             0.433 ns  limit 0.600 ns  over 29608 sinks
+    hold buffers              0.35 %    limit 2.00 %  1088 cells
+
+Against route2 the skew now passes (0.704 ns before), while the insertion
+delay grew by 59 ps. The reset tree and the scan inputs are now timed, the
+ports are buffered, and the scan flush passes on all 16 chains of the
+routed netlist. Both equivalence jobs pass in 33 s in all.
+
+CI (ci3) ran ``.ci/run`` on a clean clone of 0162602 at six threads and
+passed all ten steps in 70 minutes. Its databases equal those of route3 up
+to global routing. route3's own detailed routing ran at eight threads and
+placed 9 more antenna diodes, so the two routed layouts differ in those
+cells, with the same 12 markers, the same final slack and the same clock
+report. The sign-off run full3 read route3's eight-thread layout.
+
+Sign-off run full3
+------------------
+
+full3 is the whole run of the sign-off command on route3
+(``signoff run signoff/ief.toml -D layout=build/flow6 -j 8``). The checks
+that had reported when this record was written::
+
+    PASS  lock, design, size, bench, placement, structure, antenna, grid,
+          coverage, crossings, corners
+    FAIL  equiv        6 of 7: only the pending row ief:equiv, which has
+                       nothing left to cover (removed)
+    FAIL  parasitics   1 of 187266 loaded nets have no or partial parasitics: _012578_
+    FAIL  electrical   slew/func/slow_1p08V_125C: 3 pins over; worst output92546/A 1.188 ns
+    FAIL  slack        setup/func/slow_1p08V_125C: -0.40241 ns,
+                       u_sched.forward_index_a[2][1] to u_ingress.u_history_1.read_data_a[16];
+                       4 of 64959 endpoints miss
+
+Shift setup, recovery and hold, and the port buffers now pass, so their
+pending rows went. The setup miss is the history read select, whose repeaters
+are sg13g2_buf_1 and buf_2 cells on 80 to 130 fF, where the flow's own
+timing read +0.02 ns. The routed repair keeps no setup margin, and the
+sign-off command's coupled extraction reads such nets slower, so the next
+round should keep one. In the sign-off command's SPEF the A1 pin of
+_103038_ on net _012578_ has no resistance path to the driver, although the
+DEF shows a via on each of the five pins. The router reports no marker
+there, so this needs a look at the pin access and most likely a reroute
+by ECO.
