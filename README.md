@@ -14,7 +14,9 @@ at 130 MHz with 12 SRAM macros.
 
 The design is **not signed off**. The figures below come from the runs
 named beside them, which runs/README.rst ties to their commits. route3 is
-the layout of commit 0162602, which CI rebuilds exactly from a clean clone.
+the layout of commit 0162602. CI rebuilds it from a clean clone, identical
+up to global routing and with the same markers, slack and clock report
+after detailed routing (runs/route3.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,7 +29,7 @@ the layout of commit 0162602, which CI rebuilds exactly from a clean clone.
 | channelizer port delays (clk_core) | 2.7 ns in and out | constrained; early sign-off passes | early3 |
 | result port delays (clk_pkt) | 9 ns in and out | constrained; early sign-off passes | early3 |
 | outline, starting utilization | 1.3:1, 62% | 3060.48 x 2358.72 um die (1.298, 7.219 mm2), 62.0% | route3 |
-| signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid and macros checks pass | full3 |
+| signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid check passes | full3 |
 | static IR drop | 3% per rail | not yet read: full3 had not reached its power and IR checks at this commit | - |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6 |
 | router markers | none | 12 (shorts and spacing at one SRAM pin cluster) | route3 |
