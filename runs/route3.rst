@@ -135,7 +135,7 @@ reported gatesim, mutants, macros, routing, activity, power, IR drop, DRC,
 LVS, clocks, sdc, constrained and exceptions. Of its gate-level runs, 34 of
 the 40 started on the synthesized netlist and 5 of the 10 started on the
 final netlist had passed, and none had failed. Its routing check had found
-65 and 79 single-net spacing and minimum-width markers in the first two of
+68 and 79 single-net spacing and minimum-width markers in the first two of
 its strips, which the router's own count does not include. The whole run on
 route2 (full2) was stopped after two and a half hours in the same phase, so
 DRC, LVS, power and IR drop have not yet been read on any layout. A whole
