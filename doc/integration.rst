@@ -58,7 +58,7 @@ scan ports have no arcs. Exceptions inside the block (the FIFO and reset
 crossings) are left out of the models, since they do not touch the ports.
 
 The two SDC files are the constraints as written. They count the port
-budgets from the mean clock arrival at the block's registers, with a helper
+budgets from the mean clock arrival at the block's registers, with a procedure
 of the sign-off installation that they source, so they are read where that is
 installed.
 
