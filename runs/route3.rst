@@ -130,7 +130,7 @@ DEF shows a via on each of the five pins. The router reports no marker
 there, so this needs a look at the pin access and most likely a reroute
 by ECO.
 
-full3 had run for almost two hours when this session ended, and had not
+full3 had run for over two hours when this session ended, and had not
 reported gatesim, mutants, macros, routing, activity, power, IR drop, DRC,
 LVS, clocks, sdc, constrained and exceptions. Of its gate-level runs, 34 of
 the 40 started on the synthesized netlist and 5 of the 10 started on the
