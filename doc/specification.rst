@@ -491,9 +491,11 @@ workload    every channel busy and aligned, mixed SF, interference, source alway
 latency     one window at a time, every SF and lane, worst hop alignment; prints
             ``result_latency_cycles``
 config      configuration and status records, restart with windows pending, a frame that
-            completes just before a configuration word
+            completes just before a configuration word, a restart at full rate whose first window
+            is ready before the last record of the old settings has left
 excision    each excision mode, renormalization across lanes, a burst outside a window, a hopper
-            that stops just before a window, zero input
+            that stops just before a window, zero input, a tone hit in every frame of an SF8
+            window, so that its hit count passes seven
 startup     first windows after reset and after a restart
 stall       a long result-port stall, then release, with the hold-offs acting
 reset_core  core reset alone in mid-traffic, with a word offered in the first cycle after it

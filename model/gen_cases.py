@@ -206,7 +206,8 @@ def latency(run):
 
 
 def config(run):
-    """Configuration words on every channel and field, mid-window and at frame boundaries."""
+    """Configuration words on every channel and field, mid-window and at frame boundaries, then
+    a restart at full rate whose first window is ready before the old settings' last record."""
     plans = [
         # (samples before the word, fields)
         [(220, dict(sf=1, mode=0, hit_ratio=0, tag=0x01)),
@@ -245,9 +246,20 @@ def config(run):
             while pending[channel] and run.position[channel] == pending[channel][0][0]:
                 run.configure(channel, **pending[channel].pop(0)[1])
 
+    # Channel 0 alone at full rate. The restart right after frame 11 lets lane
+    # 1's SF8 window finish, which takes its lane about 2,000 cycles, while
+    # lane 0's first SF5 window is ready far sooner and must wait for the
+    # status record.
+    run.configure(0, sf=3, lookback=0, tag=0x03)
+    for value in channel_signal(run.rng, 48 + 11 * HOP, 3).samples():
+        run.sample(0, value)
+    run.configure(0, sf=0, tag=0x04)
+    for value in channel_signal(run.rng, 96, 0).samples():
+        run.sample(0, value)
+
 
 def excision(run):
-    """Excision modes side by side, renormalization corners and silent input."""
+    """Excision modes side by side, renormalization corners, silent input and a hit count above seven."""
     length = 704
     streams = {}
 
@@ -296,6 +308,14 @@ def excision(run):
     assert [r for r in run.results(channel=4) if r["kept"] == 0 and r["input"] > 0]
     assert [r for r in run.results(channel=5) if r["kept"] > r["input"] > 0 and r["notched"]]
     assert [r for r in run.results(channel=4, lane=1, window=9) if r["excised"] > 0]
+
+    # Tone that starts with a restart at SF8. It is hit in all eight frames of
+    # lane 0's first window and in most of the twelve that lane 1's counts.
+    run.configure(4, sf=3, mode=1, notch_count=5, lookback=4, tag=0x88)
+    signal = channel_signal(run.rng, 48 + 11 * HOP, 3, sigma=60).tone(35, 400)
+    for value in signal.samples():
+        run.sample(4, value)
+    assert all(run.model.channels[4].frames[b].hits[35] for b in range(8))
 
 
 def startup(run):
