@@ -27,6 +27,11 @@ ROUTE_HOOKS := $(TRUNK_LAYERS_TCL) $(ROUTED_REPAIR_TCL)
 DETAILED_ROUTE_ARGS := -droute_time_limit 1200
 export TRUNK_LAYERS_TCL ROUTED_REPAIR_TCL DETAILED_ROUTE_ARGS
 
+# The ECO's extraction for its repair
+ECO_EXTRACT_TCL := tools/eco_extract.tcl
+ECO_HOOKS := $(ECO_EXTRACT_TCL)
+export ECO_EXTRACT_TCL
+
 gds = STAGE_INPUT=$< STAGE_OUTPUT=$@ $(LAYOUT) $(1) > $(basename $@).gds.log 2>&1 \
 	|| (tail -30 $(basename $@).gds.log; exit 1)
 
