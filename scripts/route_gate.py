@@ -40,8 +40,8 @@ def main():
             print("FAIL  %s: %s" % (key, text))
             failures.append(key)
 
-    # Router markers
-    markers = len(re.findall(r"^violation type:", read(arguments.flow + "/10_detail_route.drc.rpt"), re.M))
+    # Router markers after the ECO
+    markers = len(re.findall(r"^violation type:", read(arguments.flow + "/11_eco.drc.rpt"), re.M))
     judge("router_drc", markers == 0, "%d router DRC markers" % markers)
 
     # Final repair's slack
