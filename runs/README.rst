@@ -180,12 +180,44 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
+   * - full4
+     - 5d4a4a6, route3 layout
+     - whole sign-off run, stopped after 65 minutes for eco1
+     - func -0.402, shift met (sign-off)
+     - \-
+     - met, both modes (sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - mutwork
+     - f6b51e6
+     - bench, coverage and mutants with two new vector steps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - eco1
+     - 3d3b047, route3's routed database
+     - ECO, final, clock report; sign-off antenna, grid, electrical,
+       parasitics, slack and clocks
+     - +0.13 flow; +0.083 (sign-off)
+     - 0.00 flow
+     - +0.05 flow; +0.015 shift (sign-off)
+     - as route3
+     - 0
+     - 186,541 without fill
+     - 3.41
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
 ``early1.rst``, ``route1.rst`` (route1, full1), ``route2.rst`` (route2,
-cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3). bench5,
-mutfix and bench6 are in ``bench.rst`` and ``mutants.rst``.
+cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
+(eco1, full4). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+``mutants.rst``.
 
 The CI entry (``make ci`` through ``.ci/run``) passed on a clean clone of
 commit 0162602 (ci3) in 70 minutes at six threads, all ten steps, and its

@@ -106,3 +106,21 @@ The via stacks are still cut back blindly in the global routing stage, and
 the ECO removes the ones that land on macro pins. The sign-off routing check
 (OpenROAD's checker on the DEF) reads same-net spacing markers at via pads
 and router patches that the router's own checker passes; see full5.
+
+full4
+-----
+
+full4 was a second whole sign-off run on route3, started at commit 5d4a4a6
+to read DRC, LVS, power and IR drop. It repeated full3's results (lock,
+design, size, bench, placement, structure, antenna, grid, crossings,
+coverage, equivalence and corners pass; setup -0.402 ns, 3 slew pins and the
+open net under their pending rows). Once eco1 had mended those, we stopped
+it after 65 minutes, in its routing and gate-level checks, and started the
+whole run full5 on the ECO's layout instead. Its routing check had found 68
+markers in its first strip (65 same-net spacing, 3 minimum width), of which
+41 lie at router patches and most of the rest between two via pads of one
+wire. Three of those spots, clipped out of route3's GDS and run through the
+kit's DRC deck on the metal layers, showed no marker there (only at the
+clipped edges), and the merged Metal4 shape at one of them has no space,
+notch or width below the rules. Bench vectors changed (f6b51e6) while full4
+ran, so its gate-level runs that started after that read the new vectors.
