@@ -211,15 +211,49 @@ The records below the table give the cause and the fix.
      - 0
      - 186,541 without fill
      - 3.41
+   * - ci4
+     - c2911cc, clean clone
+     - CI, all ten steps, 61 minutes
+     - +0.13 flow
+     - 0.00 flow
+     - +0.05 flow
+     - \-
+     - 0
+     - \-
+     - \-
+   * - full5
+     - 3d3b047, route3's database and the ECO at eight threads
+     - whole sign-off run (``make signoff``), not finished
+     - met (sign-off)
+     - \-
+     - met (sign-off)
+     - \-
+     - 0 router; 68 and 79 sign-off routing markers in two strips
+     - \-
+     - \-
+   * - decks5
+     - 3d3b047, full5's layout
+     - DRC and LVS alone, killed for memory beside full5
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
 ``early1.rst``, ``route1.rst`` (route1, full1), ``route2.rst`` (route2,
 cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
-(eco1, full4). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+(eco1, full4), ``full5.rst`` (full5, decks5). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
-The CI entry (``make ci`` through ``.ci/run``) passed on a clean clone of
+The CI entry passed on a clean clone of commit c2911cc (ci4) in 61 minutes,
+all ten steps, with the ECO stage: no router marker, flow setup +0.13 ns and
+hold +0.05 ns, the same clock report as eco1, and both equivalence jobs
+EQUIVALENT. Later commits change the pending list and documents only.
+Before that, the CI entry (``make ci`` through ``.ci/run``) passed on a clean clone of
 commit 0162602 (ci3) in 70 minutes at six threads, all ten steps, and its
 layout equals route3 up to global routing. Detailed routing at six threads
 placed 9 antenna diodes fewer than route3's run at eight, with the same 12

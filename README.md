@@ -107,8 +107,9 @@ Closed:
 Open (`signoff/pending` and runs/):
 - the rest of the whole sign-off run full5 (routing, macros, activity,
   power, IR drop, gate-level simulation, mutants, DRC and LVS) had not
-  reported when this commit was made; DRC and LVS run in a run of their own
-  (decks5) beside it;
+  reported when this commit was made (runs/full5.rst); a separate DRC and
+  LVS run beside it (decks5) was killed for memory, so DRC and LVS have not
+  been read on any layout yet;
 - the sign-off routing check, which runs OpenROAD's checker on the DEF,
   reported 68 and 79 markers in its first two strips (same-net spacing at
   router patches and between the via pads of one wire, and a few minimum
