@@ -23,7 +23,8 @@ rows alone: every timing, slew and extraction item passed. The project's
 own checks passed: insertion delay 2.984 ns, skew 0.409 ns, hold buffers
 0.35%, 0 unknowns in both X-checks, ``scan flush: 16 passed, 0 failed``.
 
-Not reported by then: routing, macros, activity, power, IR drop, gate-level
+Of its gate-level runs on the synthesized and the final netlist, 44 had
+passed by 4 h 15 min and none had failed. Not reported by then: routing, macros, activity, power, IR drop, gate-level
 simulation, mutants, DRC and LVS. The routing check's first two strips
 found 68 and 79 markers (see the pending row and eco1's record); its trace
 of wires and vias runs in the sign-off command's own process, which held
