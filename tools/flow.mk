@@ -22,9 +22,12 @@ picture = STAGE_INPUT=$(basename $<).def STAGE_OUTPUT=$(basename $@) $(PICTURE) 
 TRUNK_LAYERS_TCL := tools/trunk_layers.tcl
 ROUTED_REPAIR_TCL := tools/routed_repair.tcl
 ROUTE_HOOKS := $(TRUNK_LAYERS_TCL) $(ROUTED_REPAIR_TCL)
-# Detailed routing stops after this many seconds, with what is left reported
-# as violations, so that a long run still leaves a database to read.
-DETAILED_ROUTE_ARGS := -droute_time_limit 1200
+# Detailed routing stops after a fixed number of iterations, so that a run
+# repeats whatever the load on the machine; the time limit (for all calls of
+# one stage together) only guards against a route that runs away, and a run
+# that reaches it is not repeatable. With 1200 s as the only bound, route3 and
+# route4 stopped at different iterations and reached different layouts.
+DETAILED_ROUTE_ARGS := -droute_end_iter 32 -droute_time_limit 3600
 export TRUNK_LAYERS_TCL ROUTED_REPAIR_TCL DETAILED_ROUTE_ARGS
 
 # The ECO's extraction for its repair
