@@ -52,17 +52,18 @@ REPAIR_SETTINGS := $(SLEW_MARGIN) $(CAP_MARGIN) $(SETUP_MARGIN) $(HOLD_MARGIN) $
 
 # Routing
 FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-ROUTE_SETTINGS := $(SIGNAL_LAYERS)
+# Supply via stacks closer than this to a macro's signal pin are taken out
+PIN_VIA_CLEARANCE := 2.0
+ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(PIN_VIA_CLEARANCE)
 
 # ECO on the routed database
 # Sign-off on route3 (run full3) read a net that the router had closed as
 # open in its extraction; it is routed again.
 ECO_TRUNK_BUFFER := sg13g2_buf_16
 ECO_REROUTE_NETS := _012578_
-ECO_PIN_CLEARANCE := 2.0
 ECO_SETUP_MARGIN := 0.0
 ECO_CAP_SHARE := 0.04
-ECO_SETTINGS := $(ECO_TRUNK_BUFFER) $(ECO_REROUTE_NETS) $(ECO_PIN_CLEARANCE) $(ECO_SETUP_MARGIN) $(ECO_CAP_SHARE)
+ECO_SETTINGS := $(ECO_TRUNK_BUFFER) $(ECO_REROUTE_NETS) $(ECO_SETUP_MARGIN) $(ECO_CAP_SHARE)
 
 # Clock limits for the report
 LATENCY_LIMIT := 3.0
@@ -77,7 +78,7 @@ VIEW_CORNERS := slow typ fast
 export PLATFORM_DIR SRAM_DIR MACROS THREADS FLOW_DIR CORE_UTILIZATION ASPECT CORE_MARGIN \
 	WEST_STRIP MACRO_GAP COLUMN_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
 	CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS \
-	ECO_TRUNK_BUFFER ECO_REROUTE_NETS ECO_PIN_CLEARANCE ECO_SETUP_MARGIN ECO_CAP_SHARE
+	ECO_TRUNK_BUFFER ECO_REROUTE_NETS PIN_VIA_CLEARANCE ECO_SETUP_MARGIN ECO_CAP_SHARE
 export SDC_FILE := $(SDC_LAYOUT)
 
 # route-gate and signoff are checks, not files
@@ -171,7 +172,7 @@ $(FLOW_BUILD)/8_post_cts.odb: $(FLOW_BUILD)/8_post_cts.sha256
 	$(call layout_stage,$(FLOW_DIR)/post_cts.tcl)
 
 $(FLOW_BUILD)/9_global_route.sha256: $(FLOW_BUILD)/8_post_cts.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_LAYOUT_FILES) $(ROUTE_HOOKS),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
+	$(call content_stamp,$< $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/pin_vias.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_LAYOUT_FILES) $(ROUTE_HOOKS),$(ROUTE_SETTINGS) $(REPAIR_SETTINGS))
 $(FLOW_BUILD)/9_global_route.odb: STAGE_INPUT = $(FLOW_BUILD)/8_post_cts.odb
 $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/9_global_route.sha256
 	$(call layout_stage,$(FLOW_DIR)/global_route.tcl)
@@ -183,7 +184,7 @@ $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/10_detail_route.sha256
 	$(call layout_stage,$(FLOW_DIR)/detail_route.tcl)
 
 $(FLOW_BUILD)/11_eco.sha256: $(FLOW_BUILD)/10_detail_route.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_LAYOUT_FILES) $(ROUTE_HOOKS) $(ECO_HOOKS),$(ROUTE_SETTINGS) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_SETTINGS) $(DETAILED_ROUTE_ARGS))
+	$(call content_stamp,$< $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/pin_vias.tcl $(FLOW_DIR)/load_corners.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_LAYOUT_FILES) $(ROUTE_HOOKS) $(ECO_HOOKS),$(ROUTE_SETTINGS) $(SLEW_MARGIN) $(CAP_MARGIN) $(ECO_SETTINGS) $(DETAILED_ROUTE_ARGS))
 $(FLOW_BUILD)/11_eco.odb: STAGE_INPUT = $(FLOW_BUILD)/10_detail_route.odb
 $(FLOW_BUILD)/11_eco.odb: $(FLOW_BUILD)/11_eco.sha256
 	$(call layout_stage,$(FLOW_DIR)/eco.tcl)

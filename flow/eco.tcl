@@ -46,59 +46,11 @@ foreach inst $placed {
 check_placement -verbose
 
 # Supply vias over SRAM pins
-# Global routing cut each strap's via row back to a 20 um stack every 100 um,
-# and on route3 one stack from the rail to Metal5 sat 1.5 um above lane 1's
-# workspace pins, where their wires must leave the macro (all 12 router
-# markers). A stack outside the macros that comes within ECO_PIN_CLEARANCE
-# of a macro's signal pins is taken out; the vias onto the macros' own supply
-# pins stay, the strap keeps its other stacks, and the pins' nets are routed
-# again.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set clearance [expr {round($::env(ECO_PIN_CLEARANCE) * $dbu)}]
-set reroute {}
-set pin_boxes {}
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set box [$iterm getBBox]
-        lappend pin_boxes [list $net [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
-            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
-    }
-}
-set removed 0
-foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
-            set inside 0
-            foreach macro $macro_boxes {
-                lassign $macro x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    set inside 1
-                }
-            }
-            if {$inside} continue
-            set hit 0
-            foreach pin $pin_boxes {
-                lassign $pin net x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    lappend reroute $net
-                    set hit 1
-                }
-            }
-            if {$hit} {
-                odb::dbSBox_destroy $box
-                incr removed
-            }
-        }
-    }
-}
-puts "supply vias over macro pins: $removed removed"
+# The global-routing stage takes these out before routing; on a database
+# routed before it did, the ECO takes them out here and routes the pins'
+# nets again.
+source $::env(FLOW_DIR)/pin_vias.tcl
+set reroute [remove_pin_vias $block $::env(PIN_VIA_CLEARANCE)]
 
 # Nets to route again: those of the resized cells, those at the pins above,
 # and those that sign-off's extraction read as open (ECO_REROUTE_NETS). A

@@ -34,6 +34,12 @@ foreach row $rows {
 }
 puts "supply via rows: [llength $rows] cut back"
 
+# No stack may block the wires that leave a macro's signal pins: with them,
+# detailed routing kept 12 to 19 markers at lane 1's workspace pins until its
+# time ran out, and where it stopped varied from run to run.
+source $::env(FLOW_DIR)/pin_vias.tcl
+remove_pin_vias $block $::env(PIN_VIA_CLEARANCE)
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
