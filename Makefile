@@ -95,7 +95,7 @@ route: $(FLOW_BUILD)/10_detail_route.odb
 eco: $(FLOW_BUILD)/11_eco.odb
 final: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final.v
 clock-report: $(FLOW_BUILD)/clock_report.pass
-picture: $(FLOW_BUILD)/placed.png
+picture: $(FLOW_BUILD)/placed.png $(FLOW_BUILD)/routed.png
 check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/6_detail_place.def \
 		--start-def $(FLOW_BUILD)/2_scan_swap.def \
@@ -206,6 +206,9 @@ $(FLOW_BUILD)/clock_report.pass: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/clock_repor
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/6_detail_place.odb $(FLOW_DIR)/picture.tcl
 	$(call picture,$(FLOW_DIR)/picture.tcl)
 
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/picture.tcl
+	$(call picture,$(FLOW_DIR)/picture.tcl)
+
 # Hand-off views
 # The timing models are written without the driving cell on the inputs,
 # because some model writers count its delay into every arc, the clocks'
@@ -296,4 +299,7 @@ ci:
 
 # The README's picture, reduced from the flow's layout picture
 doc/layout.png: $(FLOW_BUILD)/placed.png
+	convert $< -resize 560x -colors 32 PNG8:$@
+
+doc/routed.png: $(FLOW_BUILD)/routed.png
 	convert $< -resize 560x -colors 32 PNG8:$@
