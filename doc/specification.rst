@@ -454,6 +454,13 @@ most 0.45 ns (limit 0.6 ns). The margin is kept for the flight revision, which
 raises the hold uncertainty on a frozen tree. clk_pkt has its own small tree
 at the east edge.
 
+About 4,700 integrated clock gates sit between the tree and the registers.
+Each is placed at the centroid of the registers that it clocks before the
+tree is built, so that the tree below a gate starts among its registers and
+not at the gate's enable logic. On the layout of run route7 that gives an
+insertion delay of 2.671 ns, 71 ps over the target and 329 ps under the
+limit, and a skew of 0.366 ns.
+
 Power grid
 ----------
 

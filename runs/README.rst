@@ -241,18 +241,143 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
+   * - route4
+     - de58170, empty build, eight threads
+     - final, clock report
+     - +0.18 flow
+     - 0.00 flow
+     - +0.04 flow
+     - 359 tracks on 317 edges over derated capacity
+     - 14 before the ECO, 0 after
+     - 186,551 without fill
+     - 3.39
+   * - route5
+     - de58170, six threads
+     - stopped in detailed routing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route6
+     - 279f554, route5's placed database
+     - final, clock report
+     - +0.24 flow
+     - 0.00 flow
+     - +0.07 flow
+     - 299 tracks on 276 edges
+     - 0
+     - 183,950 without fill
+     - 3.38
+   * - route7
+     - a1a3deb, route5's placed database
+     - final, clock report, route gate
+     - +0.25 flow
+     - 0.00 flow
+     - +0.10 flow
+     - 325 tracks on 273 edges
+     - 0
+     - 183,417 without fill
+     - 3.39
+   * - route7b
+     - a1a3deb, as route7 in its own folder
+     - final, clock report; DEF and netlist identical to route7
+     - +0.25 flow
+     - 0.00 flow
+     - +0.10 flow
+     - \-
+     - 0
+     - \-
+     - \-
+   * - eqv7
+     - a1a3deb, route7 layout
+     - route gate, equivalence, views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - tim7
+     - a1a3deb, route7 layout
+     - sign-off --only placement, macros, grid, antenna, structure, equiv, crossings, corners, parasitics, electrical, slack, clocks, sdc, constrained, exceptions: all 15 pass
+     - +0.243 (sign-off)
+     - \-
+     - +0.088 (sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - pwr4
+     - de58170, route4 layout
+     - sign-off --only power, IR drop, macros
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - pwr7
+     - a1a3deb, route7 layout
+     - sign-off --only power, IR drop
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - mark4
+     - de58170, route4 final DEF
+     - OpenROAD's router checker on the whole die, by hand
+     - \-
+     - \-
+     - \-
+     - \-
+     - 44 markers, all but one checked at router patches
+     - \-
+     - \-
+   * - decks6
+     - de58170, route4 layout
+     - sign-off --only drc, lvs
+     - \-
+     - \-
+     - \-
+     - \-
+     - not reported
+     - \-
+     - \-
+   * - ci7
+     - a1a3deb, clean clone
+     - CI, all ten steps, 26 minutes; final DEF identical to route7
+     - +0.25 flow
+     - 0.00 flow
+     - +0.10 flow
+     - \-
+     - 0
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
 ``early1.rst``, ``route1.rst`` (route1, full1), ``route2.rst`` (route2,
 cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
-(eco1, full4), ``full5.rst`` (full5, decks5). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+(eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
+route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, decks6, ci7). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
-The CI entry passed on a clean clone of commit c2911cc (ci4) in 61 minutes,
+The CI entry passed on a clean clone of commit a1a3deb (ci7) in 26 minutes,
+all ten steps, and rebuilt route7's final DEF byte for byte (runs/route7.rst).
+Later commits add the make target of the routed picture, outside the CI
+steps, and change documents and the pending list only.
+Before that, the CI entry passed on a clean clone of commit c2911cc (ci4) in 61 minutes,
 all ten steps, with the ECO stage: no router marker, flow setup +0.13 ns and
 hold +0.05 ns, the same clock report as eco1, and both equivalence jobs
-EQUIVALENT. Later commits change the pending list and documents only.
+EQUIVALENT.
 Before that, the CI entry (``make ci`` through ``.ci/run``) passed on a clean clone of
 commit 0162602 (ci3) in 70 minutes at six threads, all ten steps, and its
 layout equals route3 up to global routing. Detailed routing at six threads

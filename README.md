@@ -12,33 +12,39 @@ at 130 MHz with 12 SRAM macros.
 
 ![Placed layout](doc/layout.png)
 
+![Routed layout of route7](doc/routed.png)
+
+Both pictures are of route7, placed and routed, made by
+`make doc/layout.png doc/routed.png` (supply nets hidden).
+
 The design is **not signed off**. The figures below come from the runs
 named beside them, which runs/README.rst ties to their commits. The layout
-is route3's routed database (commit 0162602) with the ECO stage of commit
-3d3b047 (run eco1, runs/eco1.rst). CI (ci4) rebuilt the whole flow with
-that stage from a clean clone of commit c2911cc and passed all ten steps in
-61 minutes. full5 is the whole sign-off run (`make signoff`) on that layout
-at commit 3d3b047; it had not finished when this commit was made, and the
-rows below say which of its checks had reported.
+is route7 (commit a1a3deb, runs/route7.rst): the flow at six threads, with
+the supply via stacks at SRAM pins taken out before routing, detailed
+routing bounded by iterations rather than wall time, and the clock gates
+moved to their registers before the tree. A second build of it (route7b)
+gave a byte-identical DEF and netlist. DRC, LVS and the sign-off routing
+check have not reported on it: see Closed and open.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.083 ns worst over both modes and all corners (func -0.402 ns before the ECO) | eco1 (sign-off timing); full5 slack passes |
-| hold, both corners, 40 ps uncertainty | 0 ns | +0.015 ns worst (shift, fast corner) | eco1 (sign-off timing); full5 slack passes |
-| clk_core insertion delay | 3.0 ns | 2.984 ns (3.062 before the ECO) | eco1 (clock report) |
-| clk_core skew, all sinks with macros | 0.6 ns | 0.409 ns | eco1 (clock report) |
-| hold buffers | under 2% of cell area | 0.35% | eco1 (clock report) |
-| maximum transition | 1.0 ns, and the SRAM pins' own limits | met at every corner | eco1, full5 (sign-off electrical) |
+| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.243 ns worst over both modes and all corners; sign-off slack passes | tim7 |
+| hold, both corners, 40 ps uncertainty | 0 ns | +0.088 ns worst | tim7 |
+| clk_core insertion delay | 3.0 ns (specification target 2.6 ns) | 2.671 ns | route7 (clock report) |
+| clk_core skew, all sinks with macros | 0.6 ns | 0.366 ns | route7 (clock report) |
+| hold buffers | under 2% of cell area | 0.31% | route7 (clock report) |
+| maximum transition | 1.0 ns, and the SRAM pins' own limits | met at every corner; sign-off electrical passes | tim7 |
 | channelizer port delays (clk_core) | 2.7 ns in and out | constrained; early sign-off passes | early3, ci4 |
 | result port delays (clk_pkt) | 9 ns in and out | constrained; early sign-off passes | early3, ci4 |
-| outline, starting utilization | 1.3:1, 62% | 3060.48 x 2358.72 um die (1.298, 7.219 mm2), 62.0% | route3, ci4 |
-| signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid check passes | full5 |
-| static IR drop | 3% per rail | not yet read: no whole run has reached the power and IR checks | - |
-| DRC and LVS | no marker, clean | not yet read: see Closed and open | - |
+| outline, starting utilization | 1.3:1, 62% | 3060.48 x 2358.72 um die (1.298, 7.219 mm2), 62.0% | route3, route7 |
+| signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid check passes | tim7 |
+| power, workload at 130 MHz | - | 99.33 mW (clock 43.6 mW, macros 4.9 mW, leakage 0.05 mW) over a 634 us workload; sign-off power passes | pwr7 |
+| static IR drop | 3% per rail | 0.060% (0.714 mV) worst rail, static, fed at the TopMetal1 pins; sign-off IR passes | pwr7 |
+| DRC and LVS | no marker, clean | not read on any layout: the sign-off run (decks6, on route4) was still holding the GDS to the database after about three hours on one core, at 30 GB | decks6 |
+| router markers | none | 0, with detailed routing closing on its own (14 before this change, cleared by the ECO) | route7 |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6, mutwork |
-| router markers | none | 0 (12 before the ECO) | eco1, ci4 |
 | result latency | at most 8,192 cycles | 6,312 | bench6, mutwork |
-| cells | about 105,000 planned | 124,818 after synthesis at LANES=2 | route3 |
+| cells | about 105,000 planned | 124,818 after synthesis at LANES=2; 183,417 in the final netlist without fill | route3, route7 |
 | flight revision (0.75 ns, 60 ps hold) | signs off at its limits | not started | - |
 
 ## Building and testing
@@ -87,36 +93,46 @@ Closed:
 - the hand-off views (`make views`: LEF, Liberty per corner, SPEF, netlist,
   GDS and SDC, see doc/integration.rst);
 - the four-state reset check on the RTL and on the synthesized netlist, and
-  the scan flush through all 16 chains of the routed netlist (route3);
+  the scan flush through all 16 chains of the routed netlist (route3,
+  full5's build and route7);
 - on route3, the sign-off command's lock, design, size, bench, coverage,
   placement, structure, antenna, grid, crossings, equivalence and corners
   checks (full3), timing in shift mode, hold and recovery in both modes at
   every corner, and a buffer at every port;
 - the ECO stage on the routed database (`flow/eco.tcl`, runs/eco1.rst):
-  clock trunk drivers, supply vias above SRAM pins, the net that sign-off's
-  extraction read as open, and setup and slew repair on a pessimistic
-  extraction; with it the sign-off command's slack, electrical, parasitics
-  and clocks checks pass (eco1; full5 passes slack, electrical and
-  parasitics too), the router leaves no marker, and the clock report
-  passes (eco1, ci4); on full5's build the reset X-check on the RTL and the
-  synthesized netlist and the scan flush of all 16 chains pass;
+  clock trunk drivers, the net that sign-off's extraction read as open, and
+  setup and slew repair on a pessimistic extraction;
+- repeatable routing (runs/route7.rst): the supply via stacks at SRAM pins
+  go before routing, so detailed routing closes with no marker in about a
+  minute, and it is bounded by iterations, so that route7b rebuilt route7
+  byte for byte; the clock gates sit at their registers, and the insertion
+  delay is 2.671 ns against its 3.0 ns limit (3.077 ns before);
+- on route7, the sign-off command's placement, macros, grid, antenna,
+  structure, equivalence, crossings, corners, parasitics, electrical and
+  slack checks, and its clocks, sdc, constrained and exceptions checks
+  (tim7); the route gate, both equivalence jobs and the hand-off views
+  (eqv7, and ci7 from a clean clone); power and IR drop (pwr7);
 - two more mutants caught by new vector steps (28 of 30, 15 of 20 control);
   the seven survivors cannot change the ports, as runs/mutants.rst shows
   case by case.
 
 Open (`signoff/pending` and runs/):
-- the rest of the whole sign-off run full5 (routing, macros, activity,
-  power, IR drop, gate-level simulation, mutants, DRC and LVS) had not
-  reported when this commit was made (runs/full5.rst); a separate DRC and
-  LVS run beside it (decks5) was killed for memory, so DRC and LVS have not
-  been read on any layout yet;
-- the sign-off routing check, which runs OpenROAD's checker on the DEF,
-  reported 68 and 79 markers in its first two strips (same-net spacing at
-  router patches and between the via pads of one wire, and a few minimum
-  width), where the router's own checker reports none; three such spots
-  showed no marker in the kit's DRC deck (runs/eco1.rst);
-- the insertion delay meets its 3.0 ns limit by 16 ps, against the
-  specification's 2.6 ns target;
+- DRC and LVS have not been read on any layout. The sign-off run's first
+  step holds the GDS to the database; on route4 (decks6) it ran on one core
+  for about three hours and grew to 30 GB without reporting, and two such runs
+  do not fit in memory side by side (decks5 and a run on route6 were
+  stopped for that);
+- the sign-off routing check has not run on route7. On earlier layouts it
+  reported same-net spacing and minimum-width markers that the router's own
+  checker passes; OpenROAD's checker run by hand over route4's whole die
+  (mark4) put 43 of its 44 markers on patches that the router wrote as DEF
+  rectangles and that fill the notch or carry the width exactly; whether
+  the kit's DRC deck agrees waits on DRC (pending row);
+- the whole sign-off run in one piece has not been made since full5, which
+  did not finish, and gate-level simulation has not run on route7's
+  netlist; the 44 gate-level runs that full5 reached on the ECO's earlier
+  layout passed (the bench, coverage and mutant checks run on the RTL in
+  CI and pass in ci7);
 - the flight revision and its ECO.
 
 The design is flat, so the sign-off command's own timing is its flat
