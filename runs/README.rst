@@ -341,6 +341,16 @@ The records below the table give the cause and the fix.
      - 44 markers, all but one checked at router patches
      - \-
      - \-
+   * - mark7
+     - a1a3deb, route7 final DEF
+     - OpenROAD's router checker on the whole die, by hand
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36 markers, every one at a router patch
+     - \-
+     - \-
    * - decks6
      - de58170, route4 layout
      - sign-off --only drc, lvs

@@ -149,3 +149,43 @@ stopped after a few minutes, when the first one's growth left the machine
 under 2 GB free, so DRC and LVS still have no reading on any layout of this
 design. Such a run needs the machine to itself for longer than the rest of
 a session once the layout is final.
+
+OpenROAD's checker over the whole die: mark4
+--------------------------------------------
+
+The sign-off routing check runs OpenROAD's detailed-router checker on the
+DEF and, after it, a long trace of all shapes; full5 had reported 68 and 79
+markers in two of its three strips and then held one core and 35 GB for
+hours. To see every marker at once, OpenROAD's checker ran in a scratch
+session on route4's final DEF, with the technology, cell and SRAM LEFs, on
+four threads (577 s). It reported 44 markers: 20 Metal Spacing and 24 Min
+Width, 37 of them on Metal2 and the rest on the clock trunk's Metal4 and
+Metal5 wires. 43 of them lie on a patch that the router
+wrote into the DEF as a RECT of the same net and layer, and the patch makes
+the merged metal sound:
+
+* net _006351_, Metal Spacing at (2984.74-2984.83, 1415.15-1415.40) um: a
+  0.09 um notch between a vertical wire's edge and a via's Metal2 pad,
+  above the jog that joins them, and the patch of that net covers exactly
+  x 2984.74-2984.83, y 1415.35-1415.395, the part of the notch that the jog
+  leaves;
+* net _022559_, Min Width at (267.735-267.935, 1608.645-1608.84) um: a
+  0.2 x 0.195 um patch at the end of a 0.2 um wire whose Via2 pad is 0.21 um
+  wide, so the merged shape is nowhere under 0.2 um wide; all 21 Min Width
+  markers on Metal2 are such end patches;
+* clknet_2_0_0_clk_core on Metal5: two wide trunk wires 20 nm apart, with
+  two 20 nm patches filling the gap, read as two spacing markers and two
+  width markers; clknet_3_0_0_clk_core has one more such pair on Metal5.
+
+The 44th, on clknet_3_0_0_clk_core, lies on Metal4 where a wide trunk wire
+narrows to its tapered end, and has not been judged. The router's own
+checker finds none of the 44. Whether the kit's DRC deck agrees is the open
+question; last session three such spots clipped from the GDS showed no
+marker there (runs/eco1.rst).
+
+mark7 is the same scratch check on route7's final DEF (eight threads,
+346 s): 36 markers, 18 Metal Spacing and 18 Min Width, all on Metal2, and
+every one of them lies on a router patch of its own net and layer. None is
+on the clock trunk any more. The sign-off routing check itself has not run
+on route7: with its trace it needs about 35 GB, which decks6 left no room
+for.

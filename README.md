@@ -126,7 +126,8 @@ Open (`signoff/pending` and runs/):
   reported same-net spacing and minimum-width markers that the router's own
   checker passes; OpenROAD's checker run by hand over route4's whole die
   (mark4) put 43 of its 44 markers on patches that the router wrote as DEF
-  rectangles and that fill the notch or carry the width exactly; whether
+  rectangles and that fill the notch or carry the width exactly, and on
+  route7 (mark7) all 36 of its markers sit on such patches; whether
   the kit's DRC deck agrees waits on DRC (pending row);
 - the whole sign-off run in one piece has not been made since full5, which
   did not finish, and gate-level simulation has not run on route7's
