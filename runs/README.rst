@@ -358,7 +358,7 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
-     - not reported
+     - not reported; stopped after 3 h 12 min
      - \-
      - \-
    * - ci7

@@ -142,13 +142,16 @@ DRC and LVS: decks6
 decks6 is ``signoff run ... --only drc,lvs`` on route4's layout, started
 right after route4 with the machine nearly idle. Both checks first hold the
 GDS to the database. That step ran in the sign-off command's own process,
-on one core, for about three hours and grew to 30 GB, and had written only
-its database listing (412,561 instances, fillers included) when this record
-was written; neither DRC nor LVS reported. A second such run on route6 was
-stopped after a few minutes, when the first one's growth left the machine
-under 2 GB free, so DRC and LVS still have no reading on any layout of this
-design. Such a run needs the machine to itself for longer than the rest of
-a session once the layout is final.
+on one core and grew to 30 GB. Within its first 45 minutes it wrote the
+database's instance listing (412,561 instances, fillers included) and its
+shape listing, and made an empty folder for DRC; for the two and a half
+hours after that it wrote nothing more, and neither DRC nor LVS reported.
+A second such run on route6 was stopped after a few minutes, when the
+first one's growth left the machine under 2 GB free. decks6 itself was
+stopped after 3 h 12 min, on a layout that route7 had replaced, so that the
+machine was free for the kit's deck below before the session's end. DRC
+and LVS therefore still have no sign-off reading on any layout of this
+design; such a run needs the machine to itself for longer than was left.
 
 OpenROAD's checker over the whole die: mark4
 --------------------------------------------

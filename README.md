@@ -40,7 +40,7 @@ check have not reported on it: see Closed and open.
 | signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid check passes | tim7 |
 | power, workload at 130 MHz | - | 99.33 mW (clock 43.6 mW, macros 4.9 mW, leakage 0.05 mW) over a 634 us workload; sign-off power passes | pwr7 |
 | static IR drop | 3% per rail | 0.060% (0.714 mV) worst rail, static, fed at the TopMetal1 pins; sign-off IR passes | pwr7 |
-| DRC and LVS | no marker, clean | not read on any layout: the sign-off run (decks6, on route4) was still holding the GDS to the database after about three hours on one core, at 30 GB | decks6 |
+| DRC and LVS | no marker, clean | not read by sign-off on any layout: its run on route4 (decks6) was still holding the GDS to the database after 3 h 12 min on one core, at 30 GB, and was stopped | decks6 |
 | router markers | none | 0, with detailed routing closing on its own (14 before this change, cleared by the ECO) | route7 |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6, mutwork |
 | result latency | at most 8,192 cycles | 6,312 | bench6, mutwork |
@@ -119,7 +119,7 @@ Closed:
 Open (`signoff/pending` and runs/):
 - DRC and LVS have not been read on any layout. The sign-off run's first
   step holds the GDS to the database; on route4 (decks6) it ran on one core
-  for about three hours and grew to 30 GB without reporting, and two such runs
+  for 3 h 12 min and grew to 30 GB without reporting, and was stopped, and two such runs
   do not fit in memory side by side (decks5 and a run on route6 were
   stopped for that);
 - the sign-off routing check has not run on route7. On earlier layouts it
