@@ -351,6 +351,16 @@ The records below the table give the cause and the fix.
      - 36 markers, every one at a router patch
      - \-
      - \-
+   * - kdrc7
+     - a1a3deb, route7 final GDS
+     - the kit's metal rules M2 to M5 by hand (diagnostic)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,576 M2.b, all on the die's horizontal middle
+     - \-
+     - \-
    * - decks6
      - de58170, route4 layout
      - sign-off --only drc, lvs
@@ -377,7 +387,7 @@ Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``early1.rst``, ``route1.rst`` (route1, full1), ``route2.rst`` (route2,
 cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
-route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, decks6, ci7). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit a1a3deb (ci7) in 26 minutes,

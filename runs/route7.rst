@@ -192,3 +192,21 @@ every one of them lies on a router patch of its own net and layer. None is
 on the clock trunk any more. The sign-off routing check itself has not run
 on route7: with its trace it needs about 35 GB, which decks6 left no room
 for.
+
+The kit's metal rules by hand: kdrc7
+------------------------------------
+
+With decks6 stopped, the kit's KLayout deck ran by hand (``run_drc.py``,
+table ``metaln``, that is rules M2 to M5, deep mode, split into 12 parts,
+front-end, extra and density rules left out) on route7's final GDS, in
+608 s. This is a diagnostic, not sign-off's DRC. It reported 2,576 markers,
+all of rule M2.b (space or notch 0.21 um), and every one of them is a
+0.05 um gap between two 0.2 um edges on the single line y = 1179.36 um,
+which is the die's horizontal middle (2358.72 / 2), between x of 40 and
+1709 um. No other rule of Metal2 to Metal5 fired, and none of the
+36 spots that OpenROAD's checker flagged (mark7) has a marker. A line of
+markers exactly at the die's middle looks like a seam of the split run
+rather than of the layout, but that has not been shown: the next step is
+the same table in one part, or a clip across that line. A first try with
+table ``metal2`` ran no rule at all (that table does not exist; its empty
+report is not counted).

@@ -127,8 +127,12 @@ Open (`signoff/pending` and runs/):
   checker passes; OpenROAD's checker run by hand over route4's whole die
   (mark4) put 43 of its 44 markers on patches that the router wrote as DEF
   rectangles and that fill the notch or carry the width exactly, and on
-  route7 (mark7) all 36 of its markers sit on such patches; whether
-  the kit's DRC deck agrees waits on DRC (pending row);
+  route7 (mark7) all 36 of its markers sit on such patches. The kit's
+  Metal2 to Metal5 rules, run by hand on route7's GDS (kdrc7, a diagnostic,
+  not sign-off's DRC), flag none of those spots, but they do report 2,576
+  M2.b markers, every one a 0.05 um gap on the single line y = 1179.36 um,
+  the die's horizontal middle; whether that is a seam of the split run or
+  of the layout is not yet known (pending row, runs/route7.rst);
 - the whole sign-off run in one piece has not been made since full5, which
   did not finish, and gate-level simulation has not run on route7's
   netlist; the 44 gate-level runs that full5 reached on the ECO's earlier
