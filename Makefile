@@ -26,10 +26,14 @@ CORE_MARGIN := 10.0
 WEST_STRIP := 30.0
 MACRO_GAP := 20.0
 COLUMN_GAP := 100.0
+# Gap between the back-to-back ring rows (two cell rows), and the least gap
+# between any two macros that the floorplan check accepts
+BACK_GAP := 7.56
+MACRO_SPACING := 5.0
 HALO := 10.0
 EGRESS_SHARE := 0.2
 SIGNAL_LAYERS := Metal2-Metal5
-FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(WEST_STRIP) $(MACRO_GAP) $(COLUMN_GAP) $(HALO) $(EGRESS_SHARE) $(SIGNAL_LAYERS)
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(WEST_STRIP) $(MACRO_GAP) $(COLUMN_GAP) $(BACK_GAP) $(HALO) $(EGRESS_SHARE) $(SIGNAL_LAYERS)
 
 # Scan
 CORE_CHAINS := 15
@@ -76,7 +80,7 @@ VIEW_DIR ?= $(FLOW_BUILD)/views
 VIEW_CORNERS := slow typ fast
 
 export PLATFORM_DIR SRAM_DIR MACROS THREADS FLOW_DIR CORE_UTILIZATION ASPECT CORE_MARGIN \
-	WEST_STRIP MACRO_GAP COLUMN_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
+	WEST_STRIP MACRO_GAP COLUMN_GAP BACK_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
 	CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS \
 	ECO_TRUNK_BUFFER ECO_REROUTE_NETS PIN_VIA_CLEARANCE ECO_SETUP_MARGIN ECO_CAP_SHARE
 export SDC_FILE := $(SDC_LAYOUT)
@@ -100,7 +104,7 @@ check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/6_detail_place.def \
 		--start-def $(FLOW_BUILD)/2_scan_swap.def \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
-		--utilization $(CORE_UTILIZATION) --aspect $(ASPECT) --halo $(HALO) \
+		--utilization $(CORE_UTILIZATION) --aspect $(ASPECT) --halo $(HALO) --macro-spacing $(MACRO_SPACING) \
 		--signal-layers $(SIGNAL_LAYERS) --core-chains $(CORE_CHAINS)
 
 # Stages rerun when the content of their inputs or settings changed, not

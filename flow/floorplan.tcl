@@ -100,7 +100,9 @@ lassign [macro_size lanes*.u_lane.*macro] workspace_width workspace_height
 lassign [macro_size u_detect.*macro] table_width table_height
 
 # Rings in four rows of two west of the spine. Rows 1 and 2 face macro
-# channel A, rows 3 and 4 face channel B, and rows 2 and 3 stand back to back.
+# channel A, rows 3 and 4 face channel B, and rows 2 and 3 stand back to
+# back, BACK_GAP apart: abutting, their Metal2 shapes at the shared edge are
+# 0.05 um apart, under the kit's Metal2 spacing.
 # The gap between the two columns is wider than the others, because it is
 # the short way between the macro channels for the spine's read buses.
 set west_strip $::env(WEST_STRIP)
@@ -109,10 +111,11 @@ set column_gap $::env(COLUMN_GAP)
 set column1 [expr {$core_left + $west_strip}]
 set column2 [expr {$column1 + $ring_width + $column_gap}]
 set middle [snap [expr {($core_bottom + $core_top) / 2.0}] $row_height]
+set back_half [snap [expr {$::env(BACK_GAP) / 2.0}] $row_height]
 set ring_rows [list \
     [list [expr {$core_top - $ring_height}] R0] \
-    [list $middle MX] \
-    [list [expr {$middle - $ring_height}] R0] \
+    [list [expr {$middle + $back_half}] MX] \
+    [list [expr {$middle - $back_half - $ring_height}] R0] \
     [list $core_bottom MX]]
 for {set ring 0} {$ring < 8} {incr ring} {
     lassign [lindex $ring_rows [expr {$ring / 2}]] y orientation
@@ -151,7 +154,7 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
 }
 
 puts [format "floorplan: spine %.1f um, macro channels %.1f um, lane bands %.1f um, egress band %.1f um" \
-    $spine_width [expr {$core_top - $ring_height - $middle - $ring_height}] $lane_band $middle_band]
+    $spine_width [expr {$core_top - $ring_height - ($middle + $back_half) - $ring_height}] $lane_band $middle_band]
 
 # Keep-outs
 # A hard blockage of HALO around each macro keeps cells off its edge, where

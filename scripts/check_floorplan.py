@@ -116,6 +116,7 @@ def main():
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--aspect", type=float, required=True)
     parser.add_argument("--halo", type=float, required=True)
+    parser.add_argument("--macro-spacing", type=float, required=True, help="least gap between two macros, um")
     parser.add_argument("--signal-layers", required=True, help="router's signal layers, as LOW-HIGH")
     parser.add_argument("--core-chains", type=int, required=True)
     args = parser.parse_args()
@@ -191,6 +192,17 @@ def main():
         covered = any(b[0] <= halo[0] + 0.01 and b[1] <= halo[1] + 0.01 and b[2] >= halo[2] - 0.01
                       and b[3] >= halo[3] - 0.01 for b in layout.blockages)
         check(covered, f"{name} keep-out of {args.halo} um is a placement blockage")
+
+    # No two macros abut: the kit's SRAMs draw Metal2 within 0.025 um of
+    # their edge, so abutting ones break the Metal2 spacing rule there.
+    boxes = sorted((name, bbox(location, sizes[master])) for name, (master, location) in macros.items() if location)
+    close = []
+    for i, (name_a, a) in enumerate(boxes):
+        for name_b, b in boxes[i + 1:]:
+            gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            if gap < args.macro_spacing:
+                close.append(f"{name_a} and {name_b} {gap:.2f} um")
+    check(not close, f"macros at least {args.macro_spacing} um apart" + (f", not {'; '.join(close[:3])}" if close else ""))
 
     halos = [[bbox(location, sizes[master])[0] - args.halo, bbox(location, sizes[master])[1] - args.halo,
               bbox(location, sizes[master])[2] + args.halo, bbox(location, sizes[master])[3] + args.halo]
