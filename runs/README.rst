@@ -381,13 +381,64 @@ The records below the table give the cause and the fix.
      - 0
      - \-
      - \-
+   * - route8
+     - 9851a3e, from synthesis
+     - final, clock report (insertion delay 3.058 ns, listed), route gate
+     - +0.16 flow
+     - 0.00 flow
+     - +0.10 flow
+     - 319 congested edges
+     - 0
+     - 183,435 without fill
+     - 3.39
+   * - cd8
+     - 9851a3e with an 80 um bound on a leaf cluster's span, not kept
+     - final, clock report (insertion delay 3.190 ns)
+     - +0.18 flow
+     - 0.00 flow
+     - +0.10 flow
+     - \-
+     - 0
+     - \-
+     - \-
+   * - eqv8
+     - 9851a3e, route8 layout
+     - both equivalence jobs, four-state reset check, scan flush, hand-off views: all pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - tim8
+     - 9851a3e, route8 layout
+     - sign-off --only the fifteen checks of tim7: all 15 pass
+     - +0.152 (sign-off)
+     - \-
+     - +0.079 (sign-off)
+     - \-
+     - \-
+     - \-
+     - 3.39
+   * - kdrc8
+     - 9851a3e, route8 final GDS
+     - the kit's main rules by hand (diagnostic); nwell, angle and filler tables did not finish
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in the block's shapes; 33,792 off-grid Metal1 pin markers inside the kit's SRAMs
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
 ``early1.rst``, ``route1.rst`` (route1, full1), ``route2.rst`` (route2,
 cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
-route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
+``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit a1a3deb (ci7) in 26 minutes,

@@ -1,0 +1,104 @@
+Ring rows held apart: route8
+============================
+
+This session's build folder started empty again, so the flow was rebuilt
+at commit cd4629b and six threads. Its figures are route7's (flow setup
++0.25 ns, hold +0.10 ns, 0 router markers).
+
+The M2.b markers on the die's middle line
+-----------------------------------------
+
+kdrc7 had reported 2,576 M2.b markers of the kit's Metal2 rules, every one
+a 0.05 um gap on y = 1179.36 um between x = 40 and 1709 um. That line is
+the shared edge of rings 2 and 4 and of rings 3 and 5. The floorplan put
+ring row 2 (MX) and ring row 3 (R0) back to back with no gap, and the
+kit's SRAM draws Metal2 within 0.025 um of that edge, so two macros that
+abut leave 0.05 um between their Metal2 shapes, under the 0.21 um rule.
+It was the layout and not the split run.
+
+Commit 9851a3e holds the two ring rows 7.56 um apart (BACK_GAP, two cell
+rows) and adds a check to ``scripts/check_floorplan.py`` that no two macros
+lie closer than 5 um. The check fails on route7's placement::
+
+    FAIL  macros at least 5.0 um apart, not u_ring_port_2.u_ram.macro and u_ring_port_4.u_ram.macro 0.00 um; u_ring_port_3.u_ram.macro and u_ring_port_5.u_ram.macro 0.00 um
+
+and passes on route8's, with the other 100 floorplan checks. The macro
+channels become 781.6 um high.
+
+route8
+------
+
+route8 is ``make final`` at 9851a3e, six threads, from synthesis on.
+
+============================== ============ ============ ============
+figure                         route7       route8       cd8
+============================== ============ ============ ============
+router markers after the ECO   0            0            0
+cells changed by the ECO       29           35           \-
+flow setup / hold (ns)         +0.25/+0.10  +0.16/+0.10  +0.18/+0.10
+clk_core insertion delay (ns)  2.671        3.058        3.190
+clk_core skew (ns)             0.366        0.472        0.381
+hold buffers                   0.31%        0.39%        0.40%
+tree levels (CTS-0017)         14           15           16
+tree latency at CTS (ns)       2.274-2.591  2.695-2.982  2.655-2.964
+global-routing congestion      273 edges    319 edges    \-
+============================== ============ ============ ============
+
+The new placement cost the clock tree one level. A trace of route8's
+latest sink (a scratch script, not kept) shows the detector's square sums
+behind a clock gate at (1157, 1410) um whose leaf buffer sits at (1059,
+960) um and also drives a second gate at (1050, 941) um, so the leaf net
+spans 470 um. cd8 bounded a leaf cluster's span to 80 um
+(``-sink_clustering_max_diameter``, on route8's placement): that leaf went
+away, but the tree grew to 16 levels and 8,021 buffers, and the latest
+sinks moved to lane 0's transform registers, behind the lane's clock gate
+and a five-level gated tree in the northeast corner, at 3.190 ns. The
+bound was not kept. The insertion delay of route8 is a listed miss
+(``clock_tree`` in signoff/pending); skew and the hold-buffer share pass.
+
+The congestion count is the number of edges in the global-routing
+congestion report of the global-routing stage.
+
+Checks on route8
+----------------
+
+eqv8 ran the CI steps that follow the layout on route8: both equivalence
+jobs EQUIVALENT (exit 0), the four-state reset check with 0 unknowns on
+the RTL and the synthesized netlist, the scan flush through the routed
+netlist (``scan flush: 16 passed, 0 failed``) and the hand-off views (140
+pins in the abstract and in the layout). The route gate passes with the
+clock tree row listed.
+
+tim8 ran fifteen of the sign-off command's checks on route8 with four
+jobs, and all passed::
+
+    PASS  placement    3 of 3 items passed, 42 s
+    PASS  structure    6 of 6 items passed, 56 s
+    PASS  equiv        6 of 6 items passed, 125 s
+    PASS  grid         7 of 7 items passed, 131 s
+    PASS  antenna      1 of 1 items passed, 137 s
+    PASS  crossings    7 of 7 items passed, 177 s
+    PASS  macros       15 of 15 items passed, 338 s
+    PASS  parasitics   3 of 3 items passed, 537 s
+    PASS  electrical   19 of 19 items passed, 538 s
+    PASS  corners      12 of 12 items passed, 540 s
+    PASS  slack        39 of 39 items passed, 541 s
+    PASS  constrained  19 of 19 items passed, 774 s
+    PASS  exceptions   3 of 3 items passed, 774 s
+    PASS  clocks       16 of 16 items passed, 774 s
+    PASS  sdc          23 of 23 items passed, 774 s
+    figures: ... cell_area_um2=3.3874e+06 period_ns=7.692 setup_slack_ns=0.15194 hold_slack_ns=0.078613 timed_endpoints=1.3388e+05
+
+The kit's rules by hand: kdrc8
+------------------------------
+
+kdrc8 ran the kit's DRC script on route8's GDS as a diagnostic, not as
+sign-off's DRC: all main tables, front end included, without the extra
+rules and density, eight parts at once. The Metal2 to Metal5 table and 29
+others reported no marker. The offgrid table reported 33,792
+``metal1_pin_Offgrid`` markers, every one inside one of the twelve SRAM
+macros (3,072 in each 64-bit macro and 1,536 in each 32-bit one), so in
+the kit's own macro layout and none in the block's shapes. The nwell,
+angle and three filler tables did not finish: nwell and the filler tables
+were killed by the kernel for memory beside decks8, and angle was stopped
+with the rest of kdrc8 to keep memory for decks8.
