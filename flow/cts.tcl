@@ -38,7 +38,9 @@ check_placement -verbose
 # The Liberty fanout limit of 8 binds the clock nets too, so clusters hold
 # at most 8 sinks. The skew bound keeps the builder from trading skew for
 # data slack, which the flight revision could not take back on a frozen tree.
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# sg13g2_buf_2 is left out: on the latest paths each of its stages cost
+# 0.15 to 0.19 ns, also where it drove a buffer 4 um away.
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_SINK_SLEW) \
     -apply_ndr none
 
