@@ -421,6 +421,36 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - 3.39
+   * - route9
+     - b70c58c, route8's placement
+     - final, clock report (insertion delay 2.855 ns), route gate
+     - +0.25 flow
+     - 0.00 flow
+     - +0.07 flow
+     - 286 congested edges
+     - 0
+     - 182,440 without fill
+     - 3.39
+   * - eqv9
+     - b70c58c, route9 layout
+     - both equivalence jobs, scan flush, hand-off views: all pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - tim9
+     - b70c58c, route9 layout
+     - sign-off --only the fifteen checks of tim7: all 15 pass
+     - +0.195 (sign-off)
+     - \-
+     - +0.040 (sign-off)
+     - \-
+     - \-
+     - \-
+     - 3.39
    * - kdrc8
      - 9851a3e, route8 final GDS
      - the kit's main rules by hand (diagnostic); nwell, angle and filler tables did not finish
@@ -438,7 +468,8 @@ Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
-``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
+eqv9, tim9, pwr9, gsim9). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit a1a3deb (ci7) in 26 minutes,

@@ -1,5 +1,5 @@
-Ring rows held apart: route8
-============================
+Ring rows held apart and a faster clock tree: route8 and route9
+===============================================================
 
 This session's build folder started empty again, so the flow was rebuilt
 at commit cd4629b and six threads. Its figures are route7's (flow setup
@@ -55,6 +55,52 @@ sinks moved to lane 0's transform registers, behind the lane's clock gate
 and a five-level gated tree in the northeast corner, at 3.190 ns. The
 bound was not kept. The insertion delay of route8 is a listed miss
 (``clock_tree`` in signoff/pending); skew and the hold-buffer share pass.
+
+route9: the tree without sg13g2_buf_2
+-------------------------------------
+
+Both traces, route8's and cd8's, pass sg13g2_buf_2 stages that cost 0.15 to
+0.19 ns each, one of them driving a buffer 4 um away (route8's
+``clkbuf_6_1_0_clk_core`` into ``clkbuf_7_2_0_clk_core``) and another
+driving the last six flip-flops of lane 0's transform tree. Commit b70c58c
+leaves that cell out of the tree's cell list. b4 tried it on route8's
+placement at four threads and route9 is the flow at that commit at six
+threads; their final DEFs and netlists are byte for byte the same.
+
+============================== ============ ============
+figure                         route8       route9
+============================== ============ ============
+router markers after the ECO   0            0
+cells changed by the ECO       35           69
+flow setup / hold (ns)         +0.16/+0.10  +0.25/+0.07
+clk_core insertion delay (ns)  3.058        2.855
+clk_core skew (ns)             0.472        0.326
+hold buffers                   0.39%        0.34%
+tree levels (CTS-0017)         15           16
+tree latency at CTS (ns)       2.695-2.982  2.635-2.883
+clock report                   FAIL         PASS
+global-routing congestion      319 edges    286 edges
+cells without fill             183,435      182,440
+============================== ============ ============
+
+The tree has one more level but each is quicker, and the insertion delay
+is 145 ps under its limit, still 255 ps over the specification's 2.6 ns
+target. The clock tree row is off the pending list.
+
+On route9, eqv9 passed the same CI steps as eqv8 (both equivalence jobs
+EQUIVALENT, the scan flush through all 16 chains, 140 pins in the views),
+and tim9 passed the same fifteen sign-off checks as tim8, with four jobs::
+
+    PASS  slack        39 of 39 items passed, 663 s
+    PASS  electrical   19 of 19 items passed, 656 s
+    PASS  macros       15 of 15 items passed, 480 s
+    PASS  sdc          23 of 23 items passed, 876 s
+    figures: ... cell_area_um2=3.3888e+06 period_ns=7.692 setup_slack_ns=0.19541 hold_slack_ns=0.039517 timed_endpoints=1.3388e+05
+
+and placement, structure, equiv, grid, antenna, crossings, parasitics,
+corners, constrained, clocks and exceptions passed. Sign-off's hold slack
+is 40 ps, where route8 had 79 ps: the flight revision's 20 ps more hold
+uncertainty will need hold repair on it.
 
 The congestion count is the number of edges in the global-routing
 congestion report of the global-routing stage.

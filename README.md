@@ -12,38 +12,38 @@ at 130 MHz with 12 SRAM macros.
 
 ![Placed layout](doc/layout.png)
 
-![Routed layout of route8](doc/routed.png)
+![Routed layout of route9](doc/routed.png)
 
-Both pictures are of route8, placed and routed, made by
+Both pictures are of route9, placed and routed, made by
 `make doc/layout.png doc/routed.png` (supply nets hidden).
 
 The design is **not signed off**. The figures below come from the runs
 named beside them, which runs/README.rst ties to their commits. The layout
-is route8 (commit 9851a3e, runs/route8.rst): the flow at six threads, with
+is route9 (commit b70c58c, runs/route8.rst): the flow at six threads, with
 the back-to-back ring rows held 7.56 um apart so that the SRAMs' Metal2
-keeps its spacing at their shared edge. The clock insertion delay misses
-its limit on it by 58 ps, and the sign-off routing check has not reported
+keeps its spacing at their shared edge, and a clock tree built without the
+smallest buffer. The sign-off routing check, DRC and LVS have not reported
 on it: see Closed and open.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.152 ns worst over both modes and all corners; sign-off slack passes | tim8 |
-| hold, both corners, 40 ps uncertainty | 0 ns | +0.079 ns worst | tim8 |
-| clk_core insertion delay | 3.0 ns (specification target 2.6 ns) | **3.058 ns, a listed miss** (2.671 ns on route7, before the ring rows moved) | route8 (clock report) |
-| clk_core skew, all sinks with macros | 0.6 ns | 0.472 ns | route8 (clock report) |
-| hold buffers | under 2% of cell area | 0.39% | route8 (clock report) |
-| maximum transition | 1.0 ns, and the SRAM pins' own limits | met at every corner; sign-off electrical passes | tim8 |
+| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.195 ns worst over both modes and all corners; sign-off slack passes | tim9 |
+| hold, both corners, 40 ps uncertainty | 0 ns | +0.040 ns worst | tim9 |
+| clk_core insertion delay | 3.0 ns (specification target 2.6 ns) | 2.855 ns | route9 (clock report) |
+| clk_core skew, all sinks with macros | 0.6 ns | 0.326 ns | route9 (clock report) |
+| hold buffers | under 2% of cell area | 0.34% | route9 (clock report) |
+| maximum transition | 1.0 ns, and the SRAM pins' own limits | met at every corner; sign-off electrical passes | tim9 |
 | channelizer port delays (clk_core) | 2.7 ns in and out | constrained; early sign-off passes | early3, ci4 |
 | result port delays (clk_pkt) | 9 ns in and out | constrained; early sign-off passes | early3, ci4 |
-| outline, starting utilization | 1.3:1, 62% | 3060.48 x 2358.72 um die (1.298, 7.219 mm2), 62.0% | route3, route8 |
-| signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid check passes | tim8 |
+| outline, starting utilization | 1.3:1, 62% | 3060.48 x 2358.72 um die (1.298, 7.219 mm2), 62.0% | route3, route9 |
+| signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid check passes | tim9 |
 | power, workload at 130 MHz | - | 99.33 mW (clock 43.6 mW, macros 4.9 mW, leakage 0.05 mW) over a 634 us workload; sign-off power passes | pwr7 |
 | static IR drop | 3% per rail | 0.060% (0.714 mV) worst rail, static, fed at the TopMetal1 pins; sign-off IR passes | pwr7 |
 | DRC and LVS | no marker, clean | not read by sign-off on any layout: its run on route4 (decks6) was still holding the GDS to the database after 3 h 12 min on one core, at 30 GB, and was stopped | decks6 |
-| router markers | none | 0, with detailed routing closing on its own | route8 |
+| router markers | none | 0, with detailed routing closing on its own | route9 |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6, mutwork |
 | result latency | at most 8,192 cycles | 6,312 | bench6, mutwork |
-| cells | about 105,000 planned | 124,818 after synthesis at LANES=2; 183,435 in the final netlist without fill | route3, route8 |
+| cells | about 105,000 planned | 124,818 after synthesis at LANES=2; 182,440 in the final netlist without fill | route3, route9 |
 | flight revision (0.75 ns, 60 ps hold) | signs off at its limits | not started | - |
 
 ## Building and testing
