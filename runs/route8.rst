@@ -102,6 +102,10 @@ corners, constrained, clocks and exceptions passed. Sign-off's hold slack
 is 40 ps, where route8 had 79 ps: the flight revision's 20 ps more hold
 uncertainty will need hold repair on it.
 
+ci9 ran ``.ci/run`` on a clean clone of commit 999cf7e with an empty HOME:
+all ten steps passed (``ci: 10 passed, 0 failed``) in 11 minutes, and its
+final DEF is byte for byte route9's.
+
 The congestion count is the number of edges in the global-routing
 congestion report of the global-routing stage.
 
