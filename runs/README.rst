@@ -461,6 +461,26 @@ The records below the table give the cause and the fix.
      - 0
      - \-
      - \-
+   * - pwr8
+     - 9851a3e, route8 layout
+     - sign-off --only power, IR drop: both pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - pwr9
+     - b70c58c, route9 layout
+     - sign-off --only power, IR drop: both pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - kdrc8
      - 9851a3e, route8 final GDS
      - the kit's main rules by hand (diagnostic); nwell, angle and filler tables did not finish

@@ -102,6 +102,28 @@ corners, constrained, clocks and exceptions passed. Sign-off's hold slack
 is 40 ps, where route8 had 79 ps: the flight revision's 20 ps more hold
 uncertainty will need hold repair on it.
 
+pwr8 and pwr9 ran the power and IR checks on route8 and route9, and both
+passed on each::
+
+    PASS  power        4 of 4 items passed, 1052 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  ir           2 of 2 items passed, 1528 s
+    figures: power_mw=100.39
+
+============================== ============ ============
+figure                         pwr8         pwr9
+============================== ============ ============
+power (mW)                     99.80        100.39
+clock power (mW)               44.13        44.72
+macros (mW)                    4.95         4.95
+leakage (mW)                   0.046        0.046
+worst static drop              0.051%       0.057%
+                               (0.608 mV)   (0.687 mV)
+============================== ============ ============
+
+The workload runs 634 us in both. The tree with larger buffers costs
+0.6 mW of clock power.
+
 ci9 ran ``.ci/run`` on a clean clone of commit 999cf7e with an empty HOME:
 all ten steps passed (``ci: 10 passed, 0 failed``) in 11 minutes, and its
 final DEF is byte for byte route9's.

@@ -37,14 +37,14 @@ on it: see Closed and open.
 | result port delays (clk_pkt) | 9 ns in and out | constrained; early sign-off passes | early3, ci4 |
 | outline, starting utilization | 1.3:1, 62% | 3060.48 x 2358.72 um die (1.298, 7.219 mm2), 62.0% | route3, route9 |
 | signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid check passes | tim9 |
-| power, workload at 130 MHz | - | 99.33 mW (clock 43.6 mW, macros 4.9 mW, leakage 0.05 mW) over a 634 us workload; sign-off power passes | pwr7 |
-| static IR drop | 3% per rail | 0.060% (0.714 mV) worst rail, static, fed at the TopMetal1 pins; sign-off IR passes | pwr7 |
+| power, workload at 130 MHz | - | 100.39 mW (clock 44.7 mW, macros 4.9 mW, leakage 0.05 mW) over a 634 us workload; sign-off power passes | pwr9 |
+| static IR drop | 3% per rail | 0.057% (0.687 mV) worst rail, static, fed at the TopMetal1 pins; sign-off IR passes | pwr9 |
 | DRC and LVS | no marker, clean | not read by sign-off on any layout: its run on route4 (decks6) was still holding the GDS to the database after 3 h 12 min on one core, at 30 GB, and was stopped | decks6 |
 | router markers | none | 0, with detailed routing closing on its own | route9 |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6, mutwork |
 | result latency | at most 8,192 cycles | 6,312 | bench6, mutwork |
 | cells | about 105,000 planned | 124,818 after synthesis at LANES=2; 182,440 in the final netlist without fill | route3, route9 |
-| flight revision (0.75 ns, 60 ps hold) | signs off at its limits | not started | - |
+| flight revision (0.75 ns, 60 ps hold) | signs off at its limits | ECO of 780 cells (0.43%, limit 3%); worst slew 0.674 ns, setup +0.152 ns, hold +0.059 ns; the sign-off subsets run so far pass, DRC, LVS and the rest not run | flight2, flight3 |
 
 ## Building and testing
 
@@ -63,7 +63,10 @@ equivalence of the final netlist with the RTL, and the hand-off views.
 `make synth`, `make place`, `make route`, `make eco`, `make final`, `make views` and
 `make picture` run single stages, with every output under `build/`.
 `make signoff` runs the whole sign-off on the routed layout together with
-the project's own checks.
+the project's own checks. `make flight` builds the flight revision from the
+routed base layout (`build/flight/`), `make flight-count` counts the cells
+that its ECO disturbed, and `make signoff-flight` signs it off under
+`signoff/ief_flight.toml` (runs/flight.rst).
 
 The project needs the installed sign-off command `signoff`, which judges the
 design against the locked limits in `signoff/ief.limits.toml` and
@@ -137,7 +140,10 @@ Open (`signoff/pending` and runs/):
   netlist; the 44 gate-level runs that full5 reached on the ECO's earlier
   layout passed (the bench, coverage and mutant checks run on the RTL in
   CI and pass in ci7);
-- the flight revision and its ECO.
+- the flight revision's whole sign-off. Its ECO passes the frozen,
+  equivalence, slack, electrical and layout checks run so far
+  (runs/flight.rst), but DRC, LVS, routing, gate-level simulation, power
+  and IR drop have not been run on it.
 
 The design is flat, so the sign-off command's own timing is its flat
 timing. The synthesis, layout, simulation and equivalence tools are named
