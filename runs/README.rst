@@ -481,6 +481,16 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
+   * - mark9
+     - b70c58c, route9 final DEF
+     - OpenROAD's router checker on the whole die, by hand
+     - \-
+     - \-
+     - \-
+     - \-
+     - 35 markers, every one at a router patch
+     - \-
+     - \-
    * - kdrc8
      - 9851a3e, route8 final GDS
      - the kit's main rules by hand (diagnostic); nwell, angle and filler tables did not finish
@@ -499,7 +509,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, gsim9, ci9). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, ci9). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit 999cf7e (ci9) in 11 minutes,

@@ -124,6 +124,14 @@ worst static drop              0.051%       0.057%
 The workload runs 634 us in both. The tree with larger buffers costs
 0.6 mW of clock power.
 
+OpenROAD's router checker over the whole of route9's final DEF, by hand as
+in mark7 (mark9, four threads, 5 min, 8.9 GB), gave 35 markers: 16 Metal
+Spacing and 19 Min Width, 32 on Metal2 and 3 on Metal4 at (660, 490) um.
+Every one lies on a patch that the router wrote as a DEF RECT of the same
+layer (198,828 patches in the DEF), as on route7. The sign-off routing
+check itself was not run on route8 or route9, since its trace needs about
+35 GB and decks8 held up to 32 GB through this session.
+
 ci9 ran ``.ci/run`` on a clean clone of commit 999cf7e with an empty HOME:
 all ten steps passed (``ci: 10 passed, 0 failed``) in 11 minutes, and its
 final DEF is byte for byte route9's.
