@@ -40,8 +40,9 @@ boundary: chan_ready, res_valid and res_data come straight from flip-flops,
 and chan_valid, chan_data and res_ready go straight into flip-flops or into
 the enable of the register that takes them.
 
-In functional mode scan_en and test_mode are 0 and scan_out is 0. The
-scan ports are used only by the scan shift mode, which the integration notes
+In functional mode scan_en and test_mode are 0 and scan_out is 0. While
+test_mode is 1, scan_out shows the last flip-flop of each chain. The scan
+ports are used only by the scan shift mode, which the integration notes
 describe.
 
 Channelizer words

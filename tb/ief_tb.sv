@@ -695,7 +695,8 @@ module ief_tb;
         report_error("chan_ready is not 0 at a clk_core edge while rst_core_n is low");
       if (powered && $isunknown(chan_ready_edge))
         report_error("chan_ready is unknown");
-      if (powered && scan_out !== 16'h0000)
+      // With test_mode at 1 the netlist's scan_out shows each chain's last flip-flop
+      if (powered && test_mode === 1'b0 && scan_out !== 16'h0000)
         report_error($sformatf("scan_out is %04h in functional mode", scan_out));
       if (sweep_left > 0) begin
         if (chan_ready_edge === 1'b1)
