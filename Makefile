@@ -307,3 +307,5 @@ doc/layout.png: $(FLOW_BUILD)/placed.png
 
 doc/routed.png: $(FLOW_BUILD)/routed.png
 	convert $< -resize 560x -colors 32 PNG8:$@
+
+include flight.mk

@@ -501,6 +501,56 @@ The records below the table give the cause and the fix.
      - 0 in the block's shapes; 33,792 off-grid Metal1 pin markers inside the kit's SRAMs
      - \-
      - \-
+   * - flight1
+     - route8 layout, first flight ECO
+     - flight ECO, 829 cells (0.45%); sign-off --only frozen, slack, electrical, sdc, constrained, exceptions: electrical fails on 4 slew pins (0.845 ns worst)
+     - +0.152 (sign-off)
+     - \-
+     - +0.059 (sign-off, 60 ps)
+     - \-
+     - 0
+     - 184,263 without fill
+     - \-
+   * - flight2
+     - route8 layout, flight ECO in three rounds
+     - flight ECO, 780 cells (0.43%); frozen, slack, electrical pass (0.674 ns worst slew); stopped by the kernel for memory before sdc, constrained, exceptions
+     - +0.152 (sign-off)
+     - \-
+     - +0.059 (sign-off, 60 ps)
+     - \-
+     - 0
+     - 184,211 without fill
+     - 3.39
+   * - flight3
+     - flight2's layout
+     - sign-off --only sdc, constrained, exceptions, clocks and the nine layout and logic checks of tim7: all 13 pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 3.39
+   * - flight4
+     - route9 layout, flight ECO in three rounds
+     - flight ECO, 848 cells (0.46%); sign-off --only frozen, slack, electrical, sdc, constrained, exceptions: all 6 pass (0.683 ns worst slew)
+     - +0.205 (sign-off)
+     - \-
+     - +0.078 (sign-off, 60 ps)
+     - \-
+     - 0
+     - 183,287 without fill
+     - 3.40
+   * - flight5
+     - flight4's layout
+     - sign-off --only equiv, structure, crossings, placement, macros, grid, antenna, corners, parasitics, clocks: all 10 pass; lock, design and size pass (flight6)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
@@ -509,7 +559,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, ci9). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, ci9), ``flight.rst`` (flight1 to flight6). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit 999cf7e (ci9) in 11 minutes,

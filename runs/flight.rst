@@ -1,0 +1,162 @@
+Flight ECO: flight1 to flight6
+==============================
+
+The flight revision is ``make flight`` on the base revision's routed
+database (``11_eco.odb``, before fill), with the flight constraints
+(0.75 ns maximum transition, 60 ps hold uncertainty) and
+``flow/flight_eco.tcl``. Each ECO run took about 90 s at four threads. Its
+sign-off configuration is ``signoff/ief_flight.toml``, whose [frozen] table
+starts from the base revision's final DEF. The script was worked out on
+route8 (flight1 to flight3) and then run unchanged on route9, the base
+after the clock tree lost its sg13g2_buf_2 stages (flight4 to flight6).
+
+The base under flight limits
+----------------------------
+
+Read at the flight limits, route8 already met hold and setup but not slew.
+tim8, at the base limits, read the worst slew at rebuffer33471/A, 0.868 ns,
+and the worst hold at the fast corner, +0.079 ns with 40 ps of uncertainty,
+which leaves about +0.059 ns with 60 ps. The flow's own readings of route8
+under the flight constraints:
+
+================================ ================= =================
+figure                           ECO extraction    nominal
+================================ ================= =================
+pins over 0.75 ns                15                5
+worst slew (ns)                  0.80              0.78
+pins over 0.60 ns                359               \-
+setup / hold (ns)                +0.01 / +0.06     +0.16 / +0.08
+================================ ================= =================
+
+Sign-off reads the worst slew pins 10 to 14% above the flow's nominal
+extraction (0.868 against 0.77 ns on route8, 0.845 against 0.74 ns on
+flight1), so the ECO repairs to 80% of the limit (a slew margin of 20%).
+
+flight1
+-------
+
+The first version repaired slew, load, setup and hold on the ECO's
+extraction, legalized the new and resized cells alone and routed their
+nets again. Two faults showed up before sign-off.
+
+The repair commands shift neighbouring cells aside to fit new buffers,
+whatever the cells' dont_touch. A try moved 13 cells, and the script's own
+check stopped it on one of them::
+
+    Error: flight_eco.tcl, 209 clock tree cell lanes\[1\].u_lane.fft.first_word\[20\]$_DFF_PP_ differs from the base layout
+
+The script now locks every cell while the repairs run, so that new cells
+take free sites.
+
+The first round's buffers are placed along estimated wires. Between the
+result registers and the east-edge result ports the detector's floor
+memory (x 2633.8 to 3050.4 um, y 496.8 to 615.6 um) lies across the way,
+and the router led some of the new nets round it. load_slew121433 at
+(3037.0, 767.3) um drives load_slew121434 at (3048.5, 476.3) um, 0.3 mm
+apart, over 2.7 mm of wire, and read 1.37 ns. Another round of buffering
+on the routed wires made the same kind of net again. A second round now
+gives the drivers of such nets ``sg13g2_buf_16`` on the routed wires.
+
+flight1 is the sign-off run on that layout (829 cells disturbed). Frozen,
+slack, sdc, constrained and exceptions passed, and electrical failed on
+four pins at the slow corner::
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst rebuffer30943/A 0.8452 ns (at most 0.75), rebuffer67154/A 0.7625 ns (at most 0.75)
+
+The flow had read rebuffer30943/A at 0.74 ns on the nominal extraction and
+at 0.68 ns on the ECO's, so its second round, which took only the pins over
+the limit on the ECO's extraction, did not see it.
+
+flight2 and flight3
+-------------------
+
+The ECO now runs three rounds. The first repairs slew, load, setup and hold
+on the ECO's extraction. The second and third read the nominal extraction,
+give every buffer or inverter that drives a pin above 0.6 ns the largest
+size (15 drivers, then 1), repair slew again (20 buffers) and mend hold
+behind that (6 buffers). Setup repair found nothing to do.
+
+flight2 ran frozen, slack, electrical, sdc, constrained and exceptions on
+that layout. The first three passed. The run was then stopped by the
+kernel for memory, while another sign-off job on the machine took most of
+it, and sdc, constrained and exceptions gave no verdict there. flight3 ran
+them again with the other checks that fit beside that job.
+
+=============================== ============ ============ ============
+figure                          route8       flight1      flight2
+=============================== ============ ============ ============
+cells added                     \-           828          776
+cells resized                   \-           1            4
+cells moved                     \-           0            0
+share of 183,435 cells          \-           0.45%        0.43%
+worst slew, sign-off (ns)       0.868        0.845        0.674
+setup, slow corner (ns)         +0.152       +0.152       +0.152
+hold, fast corner (ns)          +0.079 (40)  +0.059       +0.059
+worst slew, flow nominal (ns)   0.78         0.74         0.60
+hold buffers (clock report)     0.39%        \-           0.52%
+=============================== ============ ============ ============
+
+Hold is with 60 ps of uncertainty unless marked. The cell counts are
+``scripts/eco_count.py`` on the two final DEFs, fill and macros left out.
+The count fails as it should on bad input. With a limit of 0.01% on
+flight1's layout it exits 1 (``disturbed 829 of 183435 (0.45 %), limit
+0.01 %: FAIL``), on a copy of route8's DEF with every 20th standard cell
+moved by one site it exits 1 (``moved 9171``, ``5.00 %``), and on a DEF cut
+short inside its components it exits 1 (``no complete COMPONENTS
+section``). The sign-off
+frozen check counted 828 added, 1 resized and 1 moved on flight1's layout.
+flight2's worst slew pin is u_ring_bus_b.ring_read_enable[1]/SCD at the slow
+corner. The clock report on that layout reads route8's tree unchanged,
+3.059 ns of insertion delay (over the 3.0 ns limit, as on route8) and
+0.464 ns of skew.
+
+flight3 passed all thirteen checks it ran: equiv, structure, crossings,
+placement, macros, grid, antenna, corners, parasitics, clocks, sdc,
+constrained and exceptions. The base and flight netlists are also
+equivalent in the project's own job (``make flight-equivalence``, 165,726
+compare points, EQUIVALENT), and the scan flush passes on the flight
+netlist (``scan flush: 16 passed, 0 failed``).
+
+route9: flight4 to flight6
+--------------------------
+
+On route9's database the same script (``make flight FLOW_BUILD=build/flow9``)
+disturbed 848 of 182,440 cells (847 added, 1 resized, 0.46%). Its rounds
+added 163 slew buffers and 664 hold buffers, then resized 10 drivers and
+added 11 more buffers, and the third round found no driver left over
+0.6 ns. route9's hold was closer than route8's (flow +0.07 ns at 40 ps), so
+the first round added more hold buffers. tim9 had read route9's hold at
++0.040 ns with 40 ps, which would be a miss with 60 ps, and its worst slew
+at output101288/A, 0.982 ns.
+
+=============================== ============ ============
+figure                          route9       flight4
+=============================== ============ ============
+cells disturbed                 \-           848 (0.46%)
+worst slew, sign-off (ns)       0.982        0.683
+setup, slow corner (ns)         +0.195       +0.205
+hold, fast corner (ns)          +0.040 (40)  +0.078
+worst slew, flow nominal (ns)   \-           0.60
+clk_core insertion delay (ns)   2.855        2.855
+clk_core skew (ns)              0.326        0.329
+hold buffers (clock report)     0.34%        0.49%
+=============================== ============ ============
+
+flight4 passed frozen (6 of 6: ports, logic, clock tree, pins, pin order,
+outline; it counted 847 cells added, 1 resized, 1 moved and 1,870 nets
+routed again), slack (39 of 39), electrical (19 of 19), sdc, constrained and
+exceptions. The worst slew pin is _122891_/A at the slow corner. The
+clock report passes on the flight layout, the project's equivalence job
+reads 165,727 compare points as EQUIVALENT, and the scan flush passes.
+flight5 ran the other checks that fit beside another sign-off job on the
+machine (equiv, structure, crossings, placement, macros, grid, antenna,
+corners, parasitics, clocks), and all ten passed. A last short run (flight6)
+passed lock, design and size.
+
+Not run
+-------
+
+DRC, LVS, routing, gate-level simulation, mutants, power and IR drop were
+not run on either flight layout, nor the four-state reset check, which
+reads the RTL and the synthesized netlist that the ECO leaves as they are.
+The whole sign-off run of the flight revision has not been made.

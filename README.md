@@ -44,7 +44,7 @@ on it: see Closed and open.
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6, mutwork |
 | result latency | at most 8,192 cycles | 6,312 | bench6, mutwork |
 | cells | about 105,000 planned | 124,818 after synthesis at LANES=2; 182,440 in the final netlist without fill | route3, route9 |
-| flight revision (0.75 ns, 60 ps hold) | signs off at its limits | ECO of 780 cells (0.43%, limit 3%); worst slew 0.674 ns, setup +0.152 ns, hold +0.059 ns; the sign-off subsets run so far pass, DRC, LVS and the rest not run | flight2, flight3 |
+| flight revision (0.75 ns, 60 ps hold) | signs off at its limits | ECO on route9 of 848 cells (0.46%, limit 3%); worst slew 0.683 ns, setup +0.205 ns, hold +0.078 ns; every sign-off check run on it passes, DRC, LVS, routing, gate-level simulation, power and IR not run | flight4, flight5 |
 
 ## Building and testing
 
