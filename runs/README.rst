@@ -502,7 +502,7 @@ The records below the table give the cause and the fix.
      - \-
      - \-
    * - flight1
-     - route8 layout, first flight ECO
+     - route8 layout, an earlier draft of the flight ECO than 92e09f6
      - flight ECO, 829 cells (0.45%); sign-off --only frozen, slack, electrical, sdc, constrained, exceptions: electrical fails on 4 slew pins (0.845 ns worst)
      - +0.152 (sign-off)
      - \-
@@ -512,7 +512,7 @@ The records below the table give the cause and the fix.
      - 184,263 without fill
      - \-
    * - flight2
-     - route8 layout, flight ECO in three rounds
+     - route8 layout, flight ECO of 92e09f6
      - flight ECO, 780 cells (0.43%); frozen, slack, electrical pass (0.674 ns worst slew); stopped by the kernel for memory before sdc, constrained, exceptions
      - +0.152 (sign-off)
      - \-
@@ -532,7 +532,7 @@ The records below the table give the cause and the fix.
      - \-
      - 3.39
    * - flight4
-     - route9 layout, flight ECO in three rounds
+     - route9 layout, flight ECO of 92e09f6
      - flight ECO, 848 cells (0.46%); sign-off --only frozen, slack, electrical, sdc, constrained, exceptions: all 6 pass (0.683 ns worst slew)
      - +0.205 (sign-off)
      - \-
