@@ -49,6 +49,7 @@ module ief_tb;
   logic res_ready = 1'b0;
   logic [63:0] res_data;
   logic test_mode = 1'b0;
+  logic test_mode_before = 1'b0;
   logic [15:0] scan_out;
 
   ief dut (
@@ -695,8 +696,10 @@ module ief_tb;
         report_error("chan_ready is not 0 at a clk_core edge while rst_core_n is low");
       if (powered && $isunknown(chan_ready_edge))
         report_error("chan_ready is unknown");
-      // With test_mode at 1 the netlist's scan_out shows each chain's last flip-flop
-      if (powered && test_mode === 1'b0 && scan_out !== 16'h0000)
+      // With test_mode at 1 the netlist's scan_out shows each chain's last
+      // flip-flop. The stimulus drops test_mode on a clk_core edge, so the
+      // check waits for an edge at which it was already 0.
+      if (powered && test_mode === 1'b0 && test_mode_before === 1'b0 && scan_out !== 16'h0000)
         report_error($sformatf("scan_out is %04h in functional mode", scan_out));
       if (sweep_left > 0) begin
         if (chan_ready_edge === 1'b1)
@@ -705,6 +708,8 @@ module ief_tb;
         sweep_left--;
       end
     end
+
+    test_mode_before = test_mode;
 
     while (latency_start.size() > 0)
       note_latency(int'(core_cycle - latency_start.pop_front()), latency_case.pop_front());
