@@ -491,6 +491,66 @@ The records below the table give the cause and the fix.
      - 35 markers, every one at a router patch
      - \-
      - \-
+   * - gsim9
+     - b70c58c, route9 layout
+     - sign-off --only gatesim: 79 of 80 runs pass; test_mode fails on the final netlist (bench checked scan_out in test mode)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - bench10
+     - bb71281
+     - CI bench step (lock, design, bench, coverage, mutants): all pass, same seven survivors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - gsim10
+     - bb71281, route9 layout
+     - sign-off --only gatesim: test_mode fails once from every start, a race of the check with test_mode
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - bench11
+     - a5dff7f
+     - CI bench step: all pass, same seven survivors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - gsim11
+     - a5dff7f, route9 layout
+     - sign-off --only gatesim: all 80 runs pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ci10
+     - f43bbc3, clean clone
+     - CI, all ten steps, 11 minutes; final DEF identical to route9
+     - +0.25 flow
+     - 0.00 flow
+     - +0.07 flow
+     - \-
+     - 0
+     - \-
+     - \-
    * - kdrc8
      - 9851a3e, route8 final GDS
      - the kit's main rules by hand (diagnostic); nwell, angle and filler tables did not finish
@@ -559,7 +619,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, ci9), ``flight.rst`` (flight1 to flight6). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10), ``flight.rst`` (flight1 to flight6). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit 999cf7e (ci9) in 11 minutes,

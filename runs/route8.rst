@@ -132,6 +132,45 @@ layer (198,828 patches in the DEF), as on route7. The sign-off routing
 check itself was not run on route8 or route9, since its trace needs about
 35 GB and decks8 held up to 32 GB through this session.
 
+Gate-level simulation: gsim9 and gsim10
+---------------------------------------
+
+gsim9 ran the sign-off command's gate-level check on route9, with three
+jobs: the bench's ten runs on the synthesized and the final netlist, each
+from three random starts and from all ones. 79 of the 80 runs passed. The
+test_mode run failed on the final netlist from every start::
+
+    FAIL  gatesim      19 of 20 items passed, 2368 s
+            fail final/test=test_mode: fails from seed1, seed2, seed3, ones: BENCH FAIL: 200 errors, stopped there; first: scan_out is 8831 in functional mode
+
+That run holds test_mode at 1 during every second reset, to bypass the
+reset synchronizers. The scan stitching drives each scan_out through an AND
+with test_mode, so with test_mode at 1 scan_out shows the last flip-flop of
+each chain, while the RTL ties it low. The interface only asks for 0 in
+functional mode, and the bench checked it in test mode too. Commit bb71281
+checks scan_out only while test_mode is 0, and the interface now says what
+scan_out carries in test mode. bench10 (the CI bench step on the new
+bench) passes the ten RTL runs, coverage and mutants with the same seven
+survivors as before.
+
+gsim10 reran the gate-level check on route9 with that bench, and the
+test_mode run still failed from every start, now once::
+
+    ERROR at 678630.546 ns: scan_out is 05c0 in functional mode
+
+That is the clk_core edge at which the stimulus sets test_mode back to 0
+after a bypassed core reset. The check at that edge read the new test_mode
+beside the netlist's scan_out from before it. Commit a5dff7f checks
+scan_out only at an edge at which test_mode was 0 at the edge before too.
+bench11 passes as bench10 did. gsim11 then passed all 80 gate-level runs
+on route9, four jobs::
+
+    PASS  gatesim      20 of 20 items passed, 1640 s
+
+ci10 ran ``.ci/run`` in the same way on commit f43bbc3, with the flight
+revision's make rules and the first bench change: all ten steps passed in
+11 minutes, and the final DEF is again route9's.
+
 ci9 ran ``.ci/run`` on a clean clone of commit 999cf7e with an empty HOME:
 all ten steps passed (``ci: 10 passed, 0 failed``) in 11 minutes, and its
 final DEF is byte for byte route9's.
