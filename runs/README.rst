@@ -551,6 +551,16 @@ The records below the table give the cause and the fix.
      - 0
      - \-
      - \-
+   * - ci11
+     - 59c1b27, clean clone
+     - CI, all ten steps, 11 minutes; final DEF identical to route9
+     - +0.25 flow
+     - 0.00 flow
+     - +0.07 flow
+     - \-
+     - 0
+     - \-
+     - \-
    * - kdrc8
      - 9851a3e, route8 final GDS
      - the kit's main rules by hand (diagnostic); nwell, angle and filler tables did not finish
@@ -619,10 +629,13 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10), ``flight.rst`` (flight1 to flight6). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight6). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
-The CI entry passed on a clean clone of commit 999cf7e (ci9) in 11 minutes,
+The CI entry passed on a clean clone of commit 59c1b27 (ci11) in 11 minutes,
+all ten steps, and rebuilt route9's final DEF byte for byte; later commits
+change documents and run records only.
+Before that, the CI entry passed on a clean clone of commit 999cf7e (ci9) in 11 minutes,
 all ten steps, and rebuilt route9's final DEF byte for byte (runs/route8.rst).
 Before that, the CI entry passed on a clean clone of commit a1a3deb (ci7) in 26 minutes,
 all ten steps, and rebuilt route7's final DEF byte for byte (runs/route7.rst).

@@ -167,6 +167,9 @@ on route9, four jobs::
 
     PASS  gatesim      20 of 20 items passed, 1640 s
 
+ci11 ran it again on commit 59c1b27, after the second bench change: ten of
+ten steps in 11 minutes, final DEF route9's.
+
 ci10 ran ``.ci/run`` in the same way on commit f43bbc3, with the flight
 revision's make rules and the first bench change: all ten steps passed in
 11 minutes, and the final DEF is again route9's.
