@@ -561,6 +561,36 @@ The records below the table give the cause and the fix.
      - 0
      - \-
      - \-
+   * - decks8
+     - 9851a3e, route8 layout
+     - sign-off --only drc, lvs
+     - \-
+     - \-
+     - \-
+     - \-
+     - not reported; stopped after 5 h 03 min at up to 33 GB
+     - \-
+     - \-
+   * - flight7
+     - 92e09f6, flight4's layout
+     - flight sign-off --only power, IR drop: both pass (100.41 mW, 0.057%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - flight8
+     - a5dff7f bench, flight4's layout
+     - flight sign-off --only gatesim: all 80 runs pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - kdrc8
      - 9851a3e, route8 final GDS
      - the kit's main rules by hand (diagnostic); nwell, angle and filler tables did not finish
@@ -629,7 +659,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight6). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight8). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit 59c1b27 (ci11) in 11 minutes,

@@ -153,10 +153,33 @@ machine (equiv, structure, crossings, placement, macros, grid, antenna,
 corners, parasitics, clocks), and all ten passed. A last short run (flight6)
 passed lock, design and size.
 
+Power and IR drop: flight7
+--------------------------
+
+flight7 ran the power and IR checks of the flight configuration on
+flight4's layout, and both passed::
+
+    PASS  power        4 of 4 items passed, 1048 s
+    PASS  ir           2 of 2 items passed, 1528 s
+    figures: power_mw=100.41
+
+That is 0.02 mW over route9 (100.39 mW, pwr9), with clock power 44.72 mW
+as there, and a worst static drop of 0.057% (0.688 mV).
+
+Gate-level simulation: flight8
+------------------------------
+
+flight8 ran the gate-level check of the flight configuration on flight4's
+layout with four jobs, with the bench of commit a5dff7f: all 80 runs on
+the synthesized and the flight netlist passed::
+
+    PASS  gatesim      20 of 20 items passed, 1678 s
+
 Not run
 -------
 
-DRC, LVS, routing, gate-level simulation, mutants, power and IR drop were
-not run on either flight layout, nor the four-state reset check, which
+DRC, LVS, routing and mutants were not run on either flight layout, nor
+power, IR drop and gate-level simulation on route8's,
+nor the four-state reset check, which
 reads the RTL and the synthesized netlist that the ECO leaves as they are.
 The whole sign-off run of the flight revision has not been made.

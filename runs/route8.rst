@@ -167,6 +167,23 @@ on route9, four jobs::
 
     PASS  gatesim      20 of 20 items passed, 1640 s
 
+DRC and LVS: decks8
+-------------------
+
+decks8 is ``signoff run ... --only drc,lvs`` on route8's layout, started
+right after route8 was built and kept running through the session. In its
+first 26 minutes it wrote the database's instance listing (407,555 lines)
+and its shape listing, and made an empty folder for DRC. After that it
+wrote nothing more. Its process held one core and grew to 28 GB within the
+first hour, fell to about 10 GB and rose again, with a largest resident
+size of 33.1 GB. It was stopped after 5 h 03 min so that the session could
+end between runs, with no DRC or LVS result. Route9, the layout that the
+flow now builds, differs from route8 in the clock tree's cells and the
+repair behind them, so even a result of decks8 would have been route8's.
+The rows ief:drc and ief:lvs in signoff/pending hold this as a fault of the
+command (their reasons start with 'tool:'); kdrc8 stands in for DRC, with
+its three unfinished tables, and nothing stands in for LVS yet.
+
 ci11 ran it again on commit 59c1b27, after the second bench change: ten of
 ten steps in 11 minutes, final DEF route9's.
 

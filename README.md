@@ -39,12 +39,12 @@ on it: see Closed and open.
 | signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid check passes | tim9 |
 | power, workload at 130 MHz | - | 100.39 mW (clock 44.7 mW, macros 4.9 mW, leakage 0.05 mW) over a 634 us workload; sign-off power passes | pwr9 |
 | static IR drop | 3% per rail | 0.057% (0.687 mV) worst rail, static, fed at the TopMetal1 pins; sign-off IR passes | pwr9 |
-| DRC and LVS | no marker, clean | not read by sign-off on any layout: its run on route4 (decks6) was still holding the GDS to the database after 3 h 12 min on one core, at 30 GB, and was stopped | decks6 |
+| DRC and LVS | no marker, clean | not read by sign-off on any layout: its run on route8 (decks8) was still holding the GDS to the database after 5 h 03 min on one core, at up to 33 GB, and was stopped; the kit's DRC by hand finds nothing in the block's shapes on route8, with three tables unfinished | decks8, kdrc8 |
 | router markers | none | 0, with detailed routing closing on its own | route9 |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6, mutwork |
 | result latency | at most 8,192 cycles | 6,312 | bench6, mutwork |
 | cells | about 105,000 planned | 124,818 after synthesis at LANES=2; 182,440 in the final netlist without fill | route3, route9 |
-| flight revision (0.75 ns, 60 ps hold) | signs off at its limits | ECO on route9 of 848 cells (0.46%, limit 3%); worst slew 0.683 ns, setup +0.205 ns, hold +0.078 ns; every sign-off check run on it passes, DRC, LVS, routing, gate-level simulation, power and IR not run | flight4, flight5 |
+| flight revision (0.75 ns, 60 ps hold) | signs off at its limits | ECO on route9 of 848 cells (0.46%, limit 3%); worst slew 0.683 ns, setup +0.205 ns, hold +0.078 ns; every sign-off check run on it passes, gate-level simulation, power (100.41 mW) and IR drop included; DRC, LVS and routing not run | flight4 to flight8 |
 
 ## Building and testing
 
@@ -87,63 +87,61 @@ Closed:
 - constraints for the func and shift modes, which pass the early sign-off,
   and the layout's own functional constraints with the test pins free;
 - synthesis and the layout flow at full size through the clock trees,
-  detailed routing, fill and GDS, with 16 scan chains and the floorplan
-  check passing, rebuilt exactly by CI from a clean clone;
+  detailed routing, the ECO stage, fill and GDS, with 16 scan chains and
+  the floorplan check passing, rebuilt byte for byte by CI from a clean
+  clone (ci9);
+- the floorplan holds the back-to-back ring rows 7.56 um apart, which
+  removed the kit's 2,576 M2.b markers at their shared edge, and the
+  floorplan check fails on macros that abut (runs/route8.rst);
+- the clock tree without sg13g2_buf_2: 2.855 ns insertion delay and
+  0.326 ns skew on route9 (3.058 and 0.472 ns on route8);
 - equivalence of the final netlist with the RTL, in CI (RTL against the
   synthesized netlist, then that against the final one register by
   register);
 - the hand-off views (`make views`: LEF, Liberty per corner, SPEF, netlist,
   GDS and SDC, see doc/integration.rst);
 - the four-state reset check on the RTL and on the synthesized netlist, and
-  the scan flush through all 16 chains of the routed netlist (route3,
-  full5's build and route7);
-- on route3, the sign-off command's lock, design, size, bench, coverage,
-  placement, structure, antenna, grid, crossings, equivalence and corners
-  checks (full3), timing in shift mode, hold and recovery in both modes at
-  every corner, and a buffer at every port;
-- the ECO stage on the routed database (`flow/eco.tcl`, runs/eco1.rst):
-  clock trunk drivers, the net that sign-off's extraction read as open, and
-  setup and slew repair on a pessimistic extraction;
-- repeatable routing (runs/route7.rst): the supply via stacks at SRAM pins
-  go before routing, so detailed routing closes with no marker in about a
-  minute, and it is bounded by iterations, so that route7b rebuilt route7
-  byte for byte; the clock gates sit at their registers, and the insertion
-  delay is 2.671 ns against its 3.0 ns limit (3.077 ns before);
-- on route7, the sign-off command's placement, macros, grid, antenna,
-  structure, equivalence, crossings, corners, parasitics, electrical and
-  slack checks, and its clocks, sdc, constrained and exceptions checks
-  (tim7); the route gate, both equivalence jobs and the hand-off views
-  (eqv7, and ci7 from a clean clone); power and IR drop (pwr7);
-- two more mutants caught by new vector steps (28 of 30, 15 of 20 control);
-  the seven survivors cannot change the ports, as runs/mutants.rst shows
-  case by case.
+  the scan flush through all 16 chains of the routed netlist (route9);
+- on route9, the sign-off command's placement, macros, grid, antenna,
+  structure, equivalence, crossings, corners, parasitics, electrical,
+  slack, clocks, sdc, constrained and exceptions checks (tim9), power and
+  IR drop (pwr9); lock, design, bench, coverage and mutants pass on the RTL
+  in CI; on route3 also size (full3);
+- the flight revision's ECO (`make flight`, runs/flight.rst): 848 cells
+  (0.46%) on route9, with the frozen, slack, electrical, timing-constraint,
+  layout and logic checks, gate-level simulation, power and IR drop that
+  were run on it passing (flight4 to flight8), and its netlist equivalent
+  to the base one;
+- gate-level simulation on route9 (gsim11): the bench's ten runs on the
+  synthesized and the final netlist, each from three random starts and
+  from all ones, pass, after two corrections of the bench's scan_out check
+  in test mode (runs/route8.rst);
+- mutants: 28 of 30 and 15 of 20 control caught; the seven survivors
+  cannot change the ports, as runs/mutants.rst shows case by case.
 
 Open (`signoff/pending` and runs/):
-- DRC and LVS have not been read on any layout. The sign-off run's first
-  step holds the GDS to the database; on route4 (decks6) it ran on one core
-  for 3 h 12 min and grew to 30 GB without reporting, and was stopped, and two such runs
-  do not fit in memory side by side (decks5 and a run on route6 were
-  stopped for that);
-- the sign-off routing check has not run on route7. On earlier layouts it
-  reported same-net spacing and minimum-width markers that the router's own
-  checker passes; OpenROAD's checker run by hand over route4's whole die
-  (mark4) put 43 of its 44 markers on patches that the router wrote as DEF
-  rectangles and that fill the notch or carry the width exactly, and on
-  route7 (mark7) all 36 of its markers sit on such patches. The kit's
-  Metal2 to Metal5 rules, run by hand on route7's GDS (kdrc7, a diagnostic,
-  not sign-off's DRC), flag none of those spots, but they do report 2,576
-  M2.b markers, every one a 0.05 um gap on the single line y = 1179.36 um,
-  the die's horizontal middle; whether that is a seam of the split run or
-  of the layout is not yet known (pending row, runs/route7.rst);
-- the whole sign-off run in one piece has not been made since full5, which
-  did not finish, and gate-level simulation has not run on route7's
-  netlist; the 44 gate-level runs that full5 reached on the ECO's earlier
-  layout passed (the bench, coverage and mutant checks run on the RTL in
-  CI and pass in ci7);
-- the flight revision's whole sign-off. Its ECO passes the frozen,
-  equivalence, slack, electrical and layout checks run so far
-  (runs/flight.rst), but DRC, LVS, routing, gate-level simulation, power
-  and IR drop have not been run on it.
+- DRC and LVS have not been read by sign-off on any layout (pending rows
+  starting 'tool:'). decks8 ran `--only drc,lvs` on route8 from the start
+  of the session; after 5 h 03 min it was still in its first step, which holds the GDS to the
+  database in the sign-off command's own process, at up to 33 GB, and had
+  written no DRC or LVS result, and it was stopped. route9 differs from route8 in the clock
+  tree's cells and the repair after them. The kit's rules run by hand on
+  route8 (kdrc8) flag nothing in the block's shapes, but its nwell, angle
+  and filler tables did not finish, and the kit's LVS has not been run;
+- the sign-off routing check has not run on route8 or route9: its trace
+  needs about 35 GB, which did not fit beside the DRC and LVS run.
+  OpenROAD's checker run by hand over route9's whole die (mark9) reports
+  35 markers, every one on a patch that the router wrote as a DEF
+  rectangle and that fills the notch or carries the width in the merged
+  metal; the kit's metal rules by hand (kdrc8, a diagnostic) flag no
+  marker in the block's shapes (pending row, runs/route8.rst);
+- a whole sign-off run in one piece has not been made on route9, nor on
+  any layout since full5, which did not finish: its routing trace and the
+  DRC and LVS step each hold one core and about 30 GB for hours;
+- the flight revision's DRC, LVS and routing checks, and its whole
+  sign-off run;
+- the insertion delay is 255 ps over the specification's 2.6 ns target,
+  within the 3.0 ns limit.
 
 The design is flat, so the sign-off command's own timing is its flat
 timing. The synthesis, layout, simulation and equivalence tools are named
