@@ -1,4 +1,4 @@
-Flight ECO: flight1 to flight6
+Flight ECO: flight1 to flight8
 ==============================
 
 The flight revision is ``make flight`` on the base revision's routed
