@@ -22,8 +22,10 @@ named beside them, which runs/README.rst ties to their commits. The layout
 is route9 (commit b70c58c, runs/route8.rst): the flow at six threads, with
 the back-to-back ring rows held 7.56 um apart so that the SRAMs' Metal2
 keeps its spacing at their shared edge, and a clock tree built without the
-smallest buffer. The sign-off routing check, DRC and LVS have not reported
-on it: see Closed and open.
+smallest buffer. CI rebuilt it byte for byte from a clean clone of commit
+59c1b27 (ci11); later commits change documents and run records only. The
+sign-off routing check, DRC and LVS have not reported on it: see Closed
+and open.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -125,9 +127,10 @@ Open (`signoff/pending` and runs/):
   of the session; after 5 h 03 min it was still in its first step, which holds the GDS to the
   database in the sign-off command's own process, at up to 33 GB, and had
   written no DRC or LVS result, and it was stopped. route9 differs from route8 in the clock
-  tree's cells and the repair after them. The kit's rules run by hand on
-  route8 (kdrc8) flag nothing in the block's shapes, but its nwell, angle
-  and filler tables did not finish, and the kit's LVS has not been run;
+  tree's cells and the repair after them. The kit's DRC deck run by hand on
+  route8 (kdrc8) stands in for DRC: it flags nothing in the block's
+  shapes, but its nwell, angle and filler tables did not finish. Nothing
+  stands in for LVS yet: the kit's LVS has not been run;
 - the sign-off routing check has not run on route8 or route9: its trace
   needs about 35 GB, which did not fit beside the DRC and LVS run.
   OpenROAD's checker run by hand over route9's whole die (mark9) reports
