@@ -301,6 +301,78 @@ ci:
 		passed=$$((passed + 1)); \
 	done; echo "ci: $$passed passed, 0 failed"
 
+# Stand-ins for the sign-off command's DRC and LVS, which have not finished
+# on this block (signoff/pending): the kit's own KLayout decks on the final
+# GDS, outside CI. DRC runs the main tables without the extra rules and
+# density, as sign-off's [decks] asks, and fails on any marker not wholly
+# inside one of the kit's SRAMs. LVS compares the GDS with the layout's
+# netlist over the kit's cell and SRAM subcircuits.
+KIT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+KIT_DIR := $(FLOW_BUILD)/kit
+KIT_JOBS ?= 8
+PYTHON_EXE ?= python3
+KIT_DRC_TABLES = $(foreach deck,$(wildcard $(addprefix $(KIT_TECH)/drc/rule_decks/,feol/*.drc beol/*.drc forbidden/*.drc geometry/*.drc pin/*.drc)),$(shell echo $(basename $(notdir $(deck))) | cut -d_ -f3-))
+SRAM_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+
+.PHONY: kit-drc kit-lvs
+kit-drc: $(KIT_DIR)/drc.pass
+kit-lvs: $(KIT_DIR)/lvs.pass
+
+# The nwell and filler tables hold about 27 GB each (kdrc9), so they run
+# one at a time after the others. The deck merges the reports of a call
+# with several tables into one and deletes the rest; a call with one table
+# keeps its own.
+KIT_LAYOUT := final
+KIT_DRC_HEAVY := nwell activfiller gatpolyfiller metalnfiller
+KIT_DRC_RUN = $(PYTHON_EXE) $(KIT_TECH)/drc/run_drc.py --path=$(abspath $<) --topcell=ief \
+	--run_dir=$(abspath $(KIT_DIR)/drc) --disable_extra_rules --no_density
+
+$(KIT_DIR)/drc.pass: $(FLOW_BUILD)/final.gds scripts/kit_markers.py
+	@rm -f $@
+	rm -rf $(KIT_DIR)/drc && mkdir -p $(KIT_DIR)/drc
+	$(KIT_DRC_RUN) --mp=$(KIT_JOBS) $(addprefix --table=,$(filter-out $(KIT_DRC_HEAVY),$(KIT_DRC_TABLES))) \
+		> $(KIT_DIR)/drc.log 2>&1; echo "kit DRC deck exit $$?" >> $(KIT_DIR)/drc.log
+	mv $(KIT_DIR)/drc/$(KIT_LAYOUT)_ief_full.lyrdb $(KIT_DIR)/drc/$(KIT_LAYOUT)_ief_main.lyrdb
+	for table in $(KIT_DRC_HEAVY); do \
+		$(KIT_DRC_RUN) --mp=1 --table=$$table > $(KIT_DIR)/drc_$$table.log 2>&1; \
+		echo "kit DRC deck $$table exit $$?" >> $(KIT_DIR)/drc.log; \
+	done
+	grep 'kit DRC deck' $(KIT_DIR)/drc.log
+	python3 scripts/kit_markers.py --run $(KIT_DIR)/drc --def $(FLOW_BUILD)/final.def \
+		$(addprefix --lef ,$(SRAM_LEFS)) $(addprefix --table ,$(KIT_DRC_TABLES)) \
+		$(foreach part,main $(KIT_DRC_HEAVY),--report $(KIT_LAYOUT)_ief_$(part).lyrdb) > $(KIT_DIR)/drc.txt; \
+	status=$$?; cat $(KIT_DIR)/drc.txt; exit $$status
+	touch $@
+
+$(KIT_DIR)/ief.cdl: $(FLOW_BUILD)/final.def scripts/def_to_cdl.tcl
+	@mkdir -p $(KIT_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MACROS="$(MACROS)" DEF_FILE=$< CDL=$@.new \
+		openroad -exit -no_init -threads $(KIT_JOBS) scripts/def_to_cdl.tcl > $(KIT_DIR)/cdl.log 2>&1 \
+		|| { tail -20 $(KIT_DIR)/cdl.log; exit 1; }
+	grep '^cdl:' $(KIT_DIR)/cdl.log
+	mv $@.new $@
+
+$(KIT_DIR)/schematic.sp: $(KIT_DIR)/ief.cdl scripts/lvs_schematic.py
+	python3 scripts/lvs_schematic.py $@ $< $(PLATFORM_DIR)/cdl/sg13g2_stdcell.cdl \
+		$(foreach macro,$(MACROS),$(SRAM_DIR)/cdl/$(macro).cdl)
+
+# The deck's own summary can read PASS after a failed run, so only the
+# deck's match line and a clean exit pass. KIT_LVS_ARGS passes more options
+# to the deck, such as --layout_netlist to compare against an earlier
+# extraction without extracting again.
+KIT_LVS_ARGS ?=
+$(KIT_DIR)/lvs.pass: $(FLOW_BUILD)/final.gds $(KIT_DIR)/schematic.sp
+	@rm -f $@
+	rm -rf $(KIT_DIR)/lvs && mkdir -p $(KIT_DIR)/lvs
+	$(PYTHON_EXE) $(KIT_TECH)/lvs/run_lvs.py --layout=$(abspath $<) --netlist=$(abspath $(KIT_DIR)/schematic.sp) \
+		--topcell=ief --run_mode=deep --run_dir=$(abspath $(KIT_DIR)/lvs) $(KIT_LVS_ARGS) > $(KIT_DIR)/lvs.log 2>&1; \
+	status=$$?; grep -h 'Netlists match\|Netlists don.t match' $(KIT_DIR)/lvs/*.log; \
+	test $$status -eq 0 && grep -q "Congratulations! Netlists match." $(KIT_DIR)/lvs/$(notdir $(basename $<)).log \
+		&& ! grep -q "Netlists don't match" $(KIT_DIR)/lvs/$(notdir $(basename $<)).log \
+		|| { echo "kit LVS: FAIL (deck exit $$status)"; exit 1; }
+	echo "kit LVS: pass"
+	touch $@
+
 # The README's picture, reduced from the flow's layout picture
 doc/layout.png: $(FLOW_BUILD)/placed.png
 	convert $< -resize 560x -colors 32 PNG8:$@
