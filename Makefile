@@ -318,11 +318,13 @@ SRAM_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 kit-drc: $(KIT_DIR)/drc.pass
 kit-lvs: $(KIT_DIR)/lvs.pass
 
-# The nwell and filler tables hold about 27 GB each (kdrc9), so they run
-# one at a time after the others. The deck merges the reports of a call
+# The nwell and filler tables hold 27 to over 41 GB each with a thread for
+# each core (kdrc9), so they run one at a time after the others, with few
+# threads (the deck's tiling takes its thread count from --density_thr). The deck merges the reports of a call
 # with several tables into one and deletes the rest; a call with one table
 # keeps its own.
 KIT_LAYOUT := final
+KIT_HEAVY_THREADS ?= 3
 KIT_DRC_HEAVY := nwell activfiller gatpolyfiller metalnfiller
 KIT_DRC_RUN = $(PYTHON_EXE) $(KIT_TECH)/drc/run_drc.py --path=$(abspath $<) --topcell=ief \
 	--run_dir=$(abspath $(KIT_DIR)/drc) --disable_extra_rules --no_density
@@ -334,7 +336,7 @@ $(KIT_DIR)/drc.pass: $(FLOW_BUILD)/final.gds scripts/kit_markers.py
 		> $(KIT_DIR)/drc.log 2>&1; echo "kit DRC deck exit $$?" >> $(KIT_DIR)/drc.log
 	mv $(KIT_DIR)/drc/$(KIT_LAYOUT)_ief_full.lyrdb $(KIT_DIR)/drc/$(KIT_LAYOUT)_ief_main.lyrdb
 	for table in $(KIT_DRC_HEAVY); do \
-		$(KIT_DRC_RUN) --mp=1 --table=$$table > $(KIT_DIR)/drc_$$table.log 2>&1; \
+		$(KIT_DRC_RUN) --mp=1 --density_thr=$(KIT_HEAVY_THREADS) --table=$$table > $(KIT_DIR)/drc_$$table.log 2>&1; \
 		echo "kit DRC deck $$table exit $$?" >> $(KIT_DIR)/drc.log; \
 	done
 	grep 'kit DRC deck' $(KIT_DIR)/drc.log
