@@ -651,6 +651,76 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
+   * - ci12
+     - b244487, clean clone
+     - CI, all ten steps, 13 minutes; final DEF identical to route9
+     - +0.25 flow
+     - 0.00 flow
+     - +0.07 flow
+     - \-
+     - 0
+     - \-
+     - \-
+   * - decks9
+     - ec4f175, route9 layout
+     - sign-off 1.6d --only drc, lvs
+     - \-
+     - \-
+     - \-
+     - \-
+     - not reported; stopped after 1 h 51 min at up to 32 GB
+     - \-
+     - \-
+   * - kdrc9
+     - draft of c5f6687's make kit-drc, route9 final GDS
+     - the kit's DRC deck, 34 of 37 tables (the three filler tables killed for memory or stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in the block's shapes; 33,792 off-grid Metal1 pin markers inside the kit's SRAMs
+     - \-
+     - \-
+   * - klvs9
+     - c5f6687's make kit-lvs, route9 final GDS
+     - the kit's LVS deck against the layout's netlist; stopped without a verdict after 4 h 03 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - lvsbad
+     - c5f6687 make kit-lvs, a one-box GDS against route9's netlist
+     - the stand-in LVS on a bad input: deck says the netlists don't match and exits 0; the target fails
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - fklvs9
+     - c5f6687 make kit-lvs, flight4's final GDS
+     - the kit's LVS deck; stopped unfinished after 1 h 25 min for memory
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - fmut9
+     - ec4f175, flight configuration
+     - flight sign-off --only mutants: pass, the same seven survivors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
@@ -659,12 +729,15 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight8). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight8, fmut9), ``decks.rst`` (decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
-The CI entry passed on a clean clone of commit 59c1b27 (ci11) in 11 minutes,
-all ten steps, and rebuilt route9's final DEF byte for byte; later commits
-change documents and run records only.
+The CI entry passed on a clean clone of commit b244487 (ci12) in 13 minutes,
+all ten steps, and rebuilt route9's final DEF byte for byte; it holds the
+stand-in DRC and LVS targets, which CI does not run. Later commits change
+documents and run records only.
+Before that, the CI entry passed on a clean clone of commit 59c1b27 (ci11) in 11 minutes,
+all ten steps, and rebuilt route9's final DEF byte for byte.
 Before that, the CI entry passed on a clean clone of commit 999cf7e (ci9) in 11 minutes,
 all ten steps, and rebuilt route9's final DEF byte for byte (runs/route8.rst).
 Before that, the CI entry passed on a clean clone of commit a1a3deb (ci7) in 26 minutes,

@@ -175,11 +175,24 @@ the synthesized and the flight netlist passed::
 
     PASS  gatesim      20 of 20 items passed, 1678 s
 
+Mutants: fmut9
+--------------
+
+fmut9 ran the mutation check of the flight configuration at commit
+ec4f175 with four jobs. The flight revision has the base RTL, and the
+check drew and caught the same mutants as bench11 did on the base, with the
+same seven survivors (runs/mutants.rst)::
+
+    PASS  mutants      2 of 2 items passed, 114 s
+
 Not run
 -------
 
-DRC, LVS, routing and mutants were not run on either flight layout, nor
-power, IR drop and gate-level simulation on route8's,
-nor the four-state reset check, which
+The sign-off command's DRC, LVS and routing checks were not run on either
+flight layout. Of their stand-ins, the kit's LVS on flight4's GDS (fklvs9,
+runs/decks.rst) was stopped unfinished after 1 h 25 min to leave the
+memory to the base layout's decks, and the kit's DRC was not run on it.
+Power, IR drop and gate-level simulation were not run on route8's flight
+layout, nor the four-state reset check on either, which
 reads the RTL and the synthesized netlist that the ECO leaves as they are.
 The whole sign-off run of the flight revision has not been made.

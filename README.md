@@ -23,9 +23,9 @@ is route9 (commit b70c58c, runs/route8.rst): the flow at six threads, with
 the back-to-back ring rows held 7.56 um apart so that the SRAMs' Metal2
 keeps its spacing at their shared edge, and a clock tree built without the
 smallest buffer. CI rebuilt it byte for byte from a clean clone of commit
-59c1b27 (ci11); later commits change documents and run records only. The
-sign-off routing check, DRC and LVS have not reported on it: see Closed
-and open.
+b244487 (ci12, ten of ten steps in 13 minutes); later commits change
+documents and run records only. The sign-off routing check, DRC and LVS
+have not reported on it: see Closed and open.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,12 +41,12 @@ and open.
 | signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid check passes | tim9 |
 | power, workload at 130 MHz | - | 100.39 mW (clock 44.7 mW, macros 4.9 mW, leakage 0.05 mW) over a 634 us workload; sign-off power passes | pwr9 |
 | static IR drop | 3% per rail | 0.057% (0.687 mV) worst rail, static, fed at the TopMetal1 pins; sign-off IR passes | pwr9 |
-| DRC and LVS | no marker, clean | not read by sign-off on any layout: its run on route8 (decks8) was still holding the GDS to the database after 5 h 03 min on one core, at up to 33 GB, and was stopped; the kit's DRC by hand finds nothing in the block's shapes on route8, with three tables unfinished | decks8, kdrc8 |
+| DRC and LVS | no marker, clean | not read by sign-off on any layout: its runs on route8 (decks8, 5 h 03 min) and on route9 with the command's version 1.6d (decks9, 1 h 51 min, up to 32 GB) wrote no result and were stopped. Stand-in: the kit's DRC deck on route9 (`make kit-drc`) finds no marker in the block's shapes over 34 of the deck's 37 main tables (the three filler tables were killed for memory or stopped unfinished); the kit's LVS (`make kit-lvs`) was stopped after 4 h 03 min without a verdict | decks9, kdrc9, klvs9 |
 | router markers | none | 0, with detailed routing closing on its own | route9 |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6, mutwork |
 | result latency | at most 8,192 cycles | 6,312 | bench6, mutwork |
 | cells | about 105,000 planned | 124,818 after synthesis at LANES=2; 182,440 in the final netlist without fill | route3, route9 |
-| flight revision (0.75 ns, 60 ps hold) | signs off at its limits | ECO on route9 of 848 cells (0.46%, limit 3%); worst slew 0.683 ns, setup +0.205 ns, hold +0.078 ns; every sign-off check run on it passes, gate-level simulation, power (100.41 mW) and IR drop included; DRC, LVS and routing not run | flight4 to flight8 |
+| flight revision (0.75 ns, 60 ps hold) | signs off at its limits | ECO on route9 of 848 cells (0.46%, limit 3%); worst slew 0.683 ns, setup +0.205 ns, hold +0.078 ns; every sign-off check run on it passes, gate-level simulation, power (100.41 mW), IR drop and mutants included; DRC, LVS and routing not run | flight4 to flight8, fmut9 |
 
 ## Building and testing
 
@@ -65,7 +65,10 @@ equivalence of the final netlist with the RTL, and the hand-off views.
 `make synth`, `make place`, `make route`, `make eco`, `make final`, `make views` and
 `make picture` run single stages, with every output under `build/`.
 `make signoff` runs the whole sign-off on the routed layout together with
-the project's own checks. `make flight` builds the flight revision from the
+the project's own checks. `make kit-drc` and `make kit-lvs` run the kit's
+own DRC and LVS decks on the final GDS, outside CI, as stand-ins while
+the sign-off command's DRC and LVS do not finish on this block
+(runs/decks.rst). `make flight` builds the flight revision from the
 routed base layout (`build/flight/`), `make flight-count` counts the cells
 that its ECO disturbed, and `make signoff-flight` signs it off under
 `signoff/ief_flight.toml` (runs/flight.rst).
@@ -111,9 +114,9 @@ Closed:
   in CI; on route3 also size (full3);
 - the flight revision's ECO (`make flight`, runs/flight.rst): 848 cells
   (0.46%) on route9, with the frozen, slack, electrical, timing-constraint,
-  layout and logic checks, gate-level simulation, power and IR drop that
-  were run on it passing (flight4 to flight8), and its netlist equivalent
-  to the base one;
+  layout and logic checks, gate-level simulation, power, IR drop and
+  mutants that were run on it passing (flight4 to flight8, fmut9), and its
+  netlist equivalent to the base one;
 - gate-level simulation on route9 (gsim11): the bench's ten runs on the
   synthesized and the final netlist, each from three random starts and
   from all ones, pass, after two corrections of the bench's scan_out check
@@ -123,14 +126,21 @@ Closed:
 
 Open (`signoff/pending` and runs/):
 - DRC and LVS have not been read by sign-off on any layout (pending rows
-  starting 'tool:'). decks8 ran `--only drc,lvs` on route8 from the start
-  of the session; after 5 h 03 min it was still in its first step, which holds the GDS to the
-  database in the sign-off command's own process, at up to 33 GB, and had
-  written no DRC or LVS result, and it was stopped. route9 differs from route8 in the clock
-  tree's cells and the repair after them. The kit's DRC deck run by hand on
-  route8 (kdrc8) stands in for DRC: it flags nothing in the block's
-  shapes, but its nwell, angle and filler tables did not finish. Nothing
-  stands in for LVS yet: the kit's LVS has not been run;
+  starting 'tool:'). With the command's version 1.6d, decks9 ran
+  `--only drc,lvs` on route9: as decks8 on route8 (5 h 03 min), it stayed
+  in its first step, which holds the GDS to the database in the command's
+  own process on one core, at up to 32 GB, and it was stopped after
+  1 h 51 min with no result. Standing in (runs/decks.rst):
+  - DRC: the kit's deck on route9's GDS (`make kit-drc`, kdrc9) finds no
+    marker in the block's shapes over 34 of its 37 main tables, nwell and
+    angle included; the 33,792 off-grid Metal1 pin markers lie inside the
+    kit's SRAMs. The three filler tables were killed for memory at up to
+    41.6 GB or stopped unfinished; the GDS has no shape on any filler
+    layer;
+  - LVS: nothing. The kit's LVS against the layout's netlist (`make
+    kit-lvs`, klvs9) logged nothing after its 40th minute and was stopped
+    after 4 h 03 min on one core without a verdict; the target was seen to fail on a
+    bad input (lvsbad);
 - the sign-off routing check has not run on route8 or route9: its trace
   needs about 35 GB, which did not fit beside the DRC and LVS run.
   OpenROAD's checker run by hand over route9's whole die (mark9) reports
@@ -142,7 +152,8 @@ Open (`signoff/pending` and runs/):
   any layout since full5, which did not finish: its routing trace and the
   DRC and LVS step each hold one core and about 30 GB for hours;
 - the flight revision's DRC, LVS and routing checks, and its whole
-  sign-off run;
+  sign-off run; of the stand-ins, the kit's LVS on its GDS was stopped
+  unfinished for memory (fklvs9) and the kit's DRC was not run on it;
 - the insertion delay is 255 ps over the specification's 2.6 ns target,
   within the 3.0 ns limit.
 
