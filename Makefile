@@ -199,10 +199,20 @@ $(FLOW_BUILD)/final.odb: STAGE_INPUT = $(FLOW_BUILD)/11_eco.odb
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.sha256
 	$(call layout_stage,$(FLOW_DIR)/finish.tcl)
 
-$(FLOW_BUILD)/final.v: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.odb
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb tools/gds.tcl
-	$(call gds,tools/gds.tcl)
+# GDS: KLayout streams the final DEF and puts in the kit's cell and SRAM
+# layouts, each GDS file read on its own so that leaf cells that two SRAM
+# files share by name keep their own contents.
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+stream_gds = python3 scripts/def_to_gds.py $@ $< $(PLATFORM_DIR)/sg13g2.lyt \
+	$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) > $(basename $@).gds.log 2>&1 \
+	|| (tail -30 $(basename $@).gds.log; exit 1)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/def_to_gds.py
+	$(stream_gds)
 
 $(FLOW_BUILD)/clock_report.pass: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/via_resistance.tcl
 	$(call clock_report,$(LATENCY_LIMIT),$(SKEW_LIMIT),$(HOLD_SHARE_LIMIT))

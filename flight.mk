@@ -41,8 +41,8 @@ $(FLIGHT_DIR)/final.odb: $(FLIGHT_DIR)/final.sha256
 
 $(FLIGHT_DIR)/final.def $(FLIGHT_DIR)/final.v: $(FLIGHT_DIR)/final.odb
 
-$(FLIGHT_DIR)/final.gds: $(FLIGHT_DIR)/final.odb tools/gds.tcl
-	$(call gds,tools/gds.tcl)
+$(FLIGHT_DIR)/final.gds: $(FLIGHT_DIR)/final.def scripts/def_to_gds.py
+	$(stream_gds)
 
 # Cells disturbed, from the two final DEFs
 flight-count: $(FLIGHT_DIR)/final.odb $(FLIGHT_BASE_BUILD)
