@@ -35,8 +35,6 @@ ECO_EXTRACT_TCL := tools/eco_extract.tcl
 ECO_HOOKS := $(ECO_EXTRACT_TCL)
 export ECO_EXTRACT_TCL
 
-gds = STAGE_INPUT=$< STAGE_OUTPUT=$@ $(LAYOUT) $(1) > $(basename $@).gds.log 2>&1 \
-	|| (tail -30 $(basename $@).gds.log; exit 1)
 
 # Hand-off views
 # One session writes the abstract and the parasitics, and one each corner's
