@@ -721,6 +721,36 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
+   * - decks10
+     - 05066be, route9 layout, old GDS
+     - sign-off 1.6d --only drc, lvs: caught comparing the SRAMs flat with the kit's files; stopped after 54 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - not reported
+     - \-
+     - \-
+   * - decks11
+     - route9 DEF, GDS from scripts/def_to_gds.py (efa9dde)
+     - sign-off 1.6d --only drc, lvs: both pass in 26 min
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (kit's main rules; extra rules and density not run)
+     - \-
+     - \-
+   * - ci13
+     - 292fe82, clean clone
+     - CI, all ten steps, 13 min 28 s; final DEF identical to route9, GDS identical to make's
+     - +0.25 flow
+     - 0.00 flow
+     - +0.07 flow
+     - \-
+     - 0
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
@@ -729,13 +759,16 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight8, fmut9), ``decks.rst`` (decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight8, fmut9), ``decks.rst`` (decks10, decks11, ci13, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
-The CI entry passed on a clean clone of commit b244487 (ci12) in 13 minutes,
+The CI entry passed on a clean clone of commit 292fe82 (ci13) in 13 minutes,
+all ten steps, with the GDS written by KLayout; it rebuilt route9's final DEF
+byte for byte.
+Before that, the CI entry passed on a clean clone of commit b244487 (ci12) in 13 minutes,
 all ten steps, and rebuilt route9's final DEF byte for byte; it holds the
-stand-in DRC and LVS targets, which CI does not run. Later commits change
-documents and run records only.
+stand-in DRC and LVS targets, which CI does not run; the commits after it up
+to 05066be change documents and run records only.
 Before that, the CI entry passed on a clean clone of commit 59c1b27 (ci11) in 11 minutes,
 all ten steps, and rebuilt route9's final DEF byte for byte.
 Before that, the CI entry passed on a clean clone of commit 999cf7e (ci9) in 11 minutes,

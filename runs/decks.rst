@@ -1,13 +1,101 @@
-DRC and LVS on route9: decks9, kdrc9, klvs9
-===========================================
+DRC and LVS on route9: decks9 to decks11, kdrc9, klvs9
+======================================================
+
+The sign-off command's drc and lvs pass on route9 (decks11), after the
+GDS was written anew. The earlier records below (decks9, kdrc9, klvs9,
+lvsbad, fklvs9) were made on the old GDS, whose SRAM cells were wrong, and
+their stand-in targets are gone from the Makefile.
+
+decks10: where the check stood
+------------------------------
+
+decks10 is ``signoff run signoff/ief.toml --only drc,lvs -D
+layout=build/flow9 -j 8`` again on route9, with the old GDS (commit
+05066be), the machine otherwise free. It made its ``drc/`` folder at 16
+minutes, as decks9 had, and then worked alone on one core. At 48 minutes,
+at 28.9 GB, a backtrace of its process (gdb, attached and let go) showed
+one worker thread in KLayout's ``Region::operator^``, an XOR of two
+regions. Sign-off's decks take a black box as the kit's own when its cell
+in the GDS equals the kit's GDS file; they compare a digest of each cell
+first, and on a mismatch compare the memories flat, layer by layer. So the
+SRAM cells of the GDS did not equal the kit's.
+
+A cell-by-cell listing of the GDS against the kit's SRAM files
+(KLayout, scratch script, not kept) showed why. The three SRAM files each
+carry the same leaf cells under one name, and the GDS step had read all
+three into one layout, which adds a repeated cell's shapes to the first
+copy:
+
+- in all three memories every bit-array leaf held three times the kit's
+  shapes (``RM_IHPSG13_1P_BITKIT_CELL``: 3 of each shape on layers 16/0,
+  19/0, 25/0 where the kit has 1);
+- in the 512x64 memory ``RM_IHPSG13_1P_COLCTRL2`` held the union of two
+  different cells of that name: 503 child placements against the kit's
+  187, and 189 Metal3 shapes against 63.
+
+decks10 was stopped after 54 minutes. The flat comparison of a memory on
+that layout is what decks6, decks8 and decks9 never finished; the pending
+rows that called it a fault of the command were wrong.
+
+The GDS step (commit efa9dde)
+-----------------------------
+
+``scripts/def_to_gds.py`` now writes the GDS in KLayout: it reads the
+final DEF with the platform's layer map, and fills each placed cell with a
+copy of its layout from its own GDS file, each file read into a layout of
+its own, so that shared leaf cells stay separate cells. Checked on route9's
+DEF, against the old GDS (scratch scripts, not kept):
+
+- the same 402,562 cell placements, the same 1,456,605 via placements with
+  the same via shapes, and the same shapes and texts in the top cell on
+  every one of the 36 layers (XOR empty on each);
+- every cell below each of the three SRAMs equal to the kit's file, shape
+  counts per layer, texts and child placements (135, 133 and 140 cells, no
+  difference);
+- 35 s, 0.7 GB; two runs write the same bytes.
+
+It fails on a placed cell that no GDS file holds (the 256x32 memory's file
+left out), on a cell found in two files (the cell library given twice) and
+on a missing DEF: each was tried and exited 1 with its message.
+
+decks11: the sign-off command's drc and lvs
+-------------------------------------------
+
+decks11 is the same command as decks10 on route9's DEF with the GDS that
+``scripts/def_to_gds.py`` wrote (before its timestamps were turned off;
+the geometry is the same file's). It passed both checks in 26 minutes at
+up to 9.1 GB::
+
+    PASS  lvs          12 of 12 items passed, 1432 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist,
+                  RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+    PASS  drc          3 of 3 items passed, 1572 s
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: density was not checked
+
+LVS items: gds/wires, gds/cells, gds/macros, the three memories, opens,
+shorts, cell_pins, ports, devices, top/ief. DRC items: gds/wires,
+gds/cells, deck; ``drc_violations`` 0. Not checked: the kit's extra rules
+(``[decks] extra_rules = false``, as at a release of this size), density
+(no metal fill is drawn, and no limit asks for it), and the memories'
+insides, which sign-off takes as the kit's once they equal its files.
+
+ci13
+----
+
+ci13 ran ``.ci/run`` on a clean clone of commit 292fe82, which holds the
+new GDS step, with an empty HOME: ten of ten steps passed in 13 min 28 s.
+Its final DEF is route9's byte for byte, and its final GDS equals the one
+``make`` writes from route9's DEF in another folder (same SHA-256).
+
 
 The sign-off command's drc and lvs checks have not reported on any layout
 of this block. This record holds the third attempt, made with the
 command's version 1.6d, and the kit's own decks run on route9's GDS in
 their place.
 
-decks9: the sign-off command's drc and lvs
-------------------------------------------
+decks9: the sign-off command's drc and lvs, old GDS
+---------------------------------------------------
 
 decks9 is ``signoff run signoff/ief.toml --only drc,lvs -D
 layout=build/flow9 -j 8`` on route9's layout (commit ec4f175), with the

@@ -41,7 +41,7 @@ have not reported on it: see Closed and open.
 | signal layers; grid | Metal1 to Metal5; Metal5 and TopMetal1 | signals on Metal2 to Metal5; Metal5 and TopMetal1 straps; grid check passes | tim9 |
 | power, workload at 130 MHz | - | 100.39 mW (clock 44.7 mW, macros 4.9 mW, leakage 0.05 mW) over a 634 us workload; sign-off power passes | pwr9 |
 | static IR drop | 3% per rail | 0.057% (0.687 mV) worst rail, static, fed at the TopMetal1 pins; sign-off IR passes | pwr9 |
-| DRC and LVS | no marker, clean | not read by sign-off on any layout: its runs on route8 (decks8, 5 h 03 min) and on route9 with the command's version 1.6d (decks9, 1 h 51 min, up to 32 GB) wrote no result and were stopped. Stand-in: the kit's DRC deck on route9 (`make kit-drc`) finds no marker in the block's shapes over 34 of the deck's 37 main tables (the three filler tables were killed for memory or stopped unfinished); the kit's LVS (`make kit-lvs`) was stopped after 4 h 03 min without a verdict | decks9, kdrc9, klvs9 |
+| DRC and LVS | no marker, clean | sign-off drc passes (0 markers; the kit's main rules, without the extra rules, as `[decks] extra_rules = false` asks, and without density) and sign-off lvs passes (12 of 12 items), on route9 with the GDS written by KLayout; the kit's SRAMs are black boxes equal to the kit's files | decks11 |
 | router markers | none | 0, with detailed routing closing on its own | route9 |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6, mutwork |
 | result latency | at most 8,192 cycles | 6,312 | bench6, mutwork |
@@ -65,10 +65,9 @@ equivalence of the final netlist with the RTL, and the hand-off views.
 `make synth`, `make place`, `make route`, `make eco`, `make final`, `make views` and
 `make picture` run single stages, with every output under `build/`.
 `make signoff` runs the whole sign-off on the routed layout together with
-the project's own checks. `make kit-drc` and `make kit-lvs` run the kit's
-own DRC and LVS decks on the final GDS, outside CI, as stand-ins while
-the sign-off command's DRC and LVS do not finish on this block
-(runs/decks.rst). `make flight` builds the flight revision from the
+the project's own checks. `make final` writes the GDS from the final DEF
+in KLayout (`scripts/def_to_gds.py`), with each of the kit's GDS files read
+on its own (runs/decks.rst). `make flight` builds the flight revision from the
 routed base layout (`build/flight/`), `make flight-count` counts the cells
 that its ECO disturbed, and `make signoff-flight` signs it off under
 `signoff/ief_flight.toml` (runs/flight.rst).
@@ -91,6 +90,13 @@ Closed:
   and from 40 random start states;
 - constraints for the func and shift modes, which pass the early sign-off,
   and the layout's own functional constraints with the test pins free;
+- DRC and LVS by sign-off on route9 (decks11, runs/decks.rst): both pass,
+  in 26 minutes. They had never finished before, because the old GDS step
+  merged the leaf cells that the three SRAM files share by name (three
+  times the shapes in the bit cells, and two different COLCTRL2 cells as
+  one), so sign-off compared each memory with the kit's file flat, for
+  hours. KLayout now writes the GDS; its geometry outside the SRAMs is the
+  old GDS's, shape for shape;
 - synthesis and the layout flow at full size through the clock trees,
   detailed routing, the ECO stage, fill and GDS, with 16 scan chains and
   the floorplan check passing, rebuilt byte for byte by CI from a clean
@@ -125,22 +131,6 @@ Closed:
   cannot change the ports, as runs/mutants.rst shows case by case.
 
 Open (`signoff/pending` and runs/):
-- DRC and LVS have not been read by sign-off on any layout (pending rows
-  starting 'tool:'). With the command's version 1.6d, decks9 ran
-  `--only drc,lvs` on route9: as decks8 on route8 (5 h 03 min), it stayed
-  in its first step, which holds the GDS to the database in the command's
-  own process on one core, at up to 32 GB, and it was stopped after
-  1 h 51 min with no result. Standing in (runs/decks.rst):
-  - DRC: the kit's deck on route9's GDS (`make kit-drc`, kdrc9) finds no
-    marker in the block's shapes over 34 of its 37 main tables, nwell and
-    angle included; the 33,792 off-grid Metal1 pin markers lie inside the
-    kit's SRAMs. The three filler tables were killed for memory at up to
-    41.6 GB or stopped unfinished; the GDS has no shape on any filler
-    layer;
-  - LVS: nothing. The kit's LVS against the layout's netlist (`make
-    kit-lvs`, klvs9) logged nothing after its 40th minute and was stopped
-    after 4 h 03 min on one core without a verdict; the target was seen to fail on a
-    bad input (lvsbad);
 - the sign-off routing check has not run on route8 or route9: its trace
   needs about 35 GB, which did not fit beside the DRC and LVS run.
   OpenROAD's checker run by hand over route9's whole die (mark9) reports
