@@ -94,6 +94,39 @@ of this block. This record holds the third attempt, made with the
 command's version 1.6d, and the kit's own decks run on route9's GDS in
 their place.
 
+full10: the whole sign-off run on route9
+----------------------------------------
+
+full10 is ``signoff run signoff/ief.toml -D layout=build/flow9 --out
+build/signoff/full10 -j 8`` at commit abc2bf0, on route9 with the new GDS.
+It took 49 minutes, at up to 16.3 GB in the command's own process::
+
+    PASS  slack        39 of 39 items passed, 800 s
+    PASS  power        4 of 4 items passed, 2252 s
+    PASS  drc          3 of 3 items passed, 2272 s
+    PASS  lvs          12 of 12 items passed, 2305 s
+    PASS  ir           2 of 2 items passed, 2710 s
+    PASS  gatesim      20 of 20 items passed, 2739 s
+    FAIL  routing      6 of 7 items passed, 2919 s
+            fail pending/rules/*: nothing fails under the pending row ief:routing:rules/*: remove the row
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for ief: run once with --record, and commit it
+    SIGNOFF FAIL ief (not signed off): 28 passed; failed: routing, record; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed (lock, design, size, bench, coverage, placement,
+structure, antenna, crossings, equiv, grid, parasitics, electrical,
+corners, exceptions, constrained, clocks, sdc, macros, rtl, mutants,
+goals). Figures: setup slack +0.195 ns, hold +0.040 ns, power 100.39 mW,
+wire length 9.78 m, 0 DRC markers. The routing check's trace, which had
+held 35 GB for hours on full5, finished here; its one failure is the
+pending row that the hand count on route9 (mark9) had kept, and the row
+was removed (commit 5063b69). The record check needs runs/signoff.csv,
+which only a run with ``--record`` writes.
+
+fdecks11, ``--only drc,lvs`` on the flight layout's GDS rewritten by
+KLayout, ran beside full10 with its OOM score raised and was killed by the
+kernel for memory after 20 minutes, with no result.
+
 decks9: the sign-off command's drc and lvs, old GDS
 ---------------------------------------------------
 

@@ -24,8 +24,12 @@ the back-to-back ring rows held 7.56 um apart so that the SRAMs' Metal2
 keeps its spacing at their shared edge, and a clock tree built without the
 smallest buffer. CI rebuilt it byte for byte from a clean clone of commit
 b244487 (ci12, ten of ten steps in 13 minutes); later commits change
-documents and run records only. The sign-off routing check, DRC and LVS
-have not reported on it: see Closed and open.
+documents and run records only; since then the GDS is written by KLayout
+(commit efa9dde), which CI rebuilt from a clean clone of 292fe82 (ci13).
+A whole sign-off run on route9 (full10, commit abc2bf0, 49 minutes) passed
+every check but two: routing, whose only failure was that nothing failed
+under its pending row (since removed), and record, since runs/signoff.csv
+had not been written yet (see Closed and open).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,6 +46,7 @@ have not reported on it: see Closed and open.
 | power, workload at 130 MHz | - | 100.39 mW (clock 44.7 mW, macros 4.9 mW, leakage 0.05 mW) over a 634 us workload; sign-off power passes | pwr9 |
 | static IR drop | 3% per rail | 0.057% (0.687 mV) worst rail, static, fed at the TopMetal1 pins; sign-off IR passes | pwr9 |
 | DRC and LVS | no marker, clean | sign-off drc passes (0 markers; the kit's main rules, without the extra rules, as `[decks] extra_rules = false` asks, and without density) and sign-off lvs passes (12 of 12 items), on route9 with the GDS written by KLayout; the kit's SRAMs are black boxes equal to the kit's files | decks11 |
+| whole sign-off run | SIGNOFF PASS | FAIL: 28 checks pass; routing failed only on its stale pending row (removed), record on the missing runs/signoff.csv | full10 |
 | router markers | none | 0, with detailed routing closing on its own | route9 |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6, mutwork |
 | result latency | at most 8,192 cycles | 6,312 | bench6, mutwork |
@@ -90,6 +95,12 @@ Closed:
   and from 40 random start states;
 - constraints for the func and shift modes, which pass the early sign-off,
   and the layout's own functional constraints with the test pins free;
+- the whole sign-off run on route9 (full10, runs/decks.rst): lock,
+  design, size, bench, coverage, placement, structure, antenna, crossings,
+  equiv, grid, parasitics, electrical, slack, corners, exceptions,
+  constrained, clocks, sdc, power, drc, lvs, ir, macros, gatesim, rtl,
+  mutants and goals pass; routing's rules, shorts, opens and layers items
+  pass for the first time on any layout;
 - DRC and LVS by sign-off on route9 (decks11, runs/decks.rst): both pass,
   in 26 minutes. They had never finished before, because the old GDS step
   merged the leaf cells that the three SRAM files share by name (three
@@ -131,19 +142,17 @@ Closed:
   cannot change the ports, as runs/mutants.rst shows case by case.
 
 Open (`signoff/pending` and runs/):
-- the sign-off routing check has not run on route8 or route9: its trace
-  needs about 35 GB, which did not fit beside the DRC and LVS run.
-  OpenROAD's checker run by hand over route9's whole die (mark9) reports
-  35 markers, every one on a patch that the router wrote as a DEF
-  rectangle and that fills the notch or carries the width in the merged
-  metal; the kit's metal rules by hand (kdrc8, a diagnostic) flag no
-  marker in the block's shapes (pending row, runs/route8.rst);
-- a whole sign-off run in one piece has not been made on route9, nor on
-  any layout since full5, which did not finish: its routing trace and the
-  DRC and LVS step each hold one core and about 30 GB for hours;
+- record: the whole run full10 failed only routing and record. Routing's
+  one failure was the pending row ief:routing:rules/*, under which nothing
+  failed: its rules, shorts, opens and layers items all pass on route9, so
+  the row was removed (commit 5063b69). Record wants the figures in
+  runs/signoff.csv, written by a run with `--record`; full11, that run, was
+  started at 14:38 and is not part of this commit. No whole run on route9
+  has yet ended in SIGNOFF PASS;
 - the flight revision's DRC, LVS and routing checks, and its whole
-  sign-off run; of the stand-ins, the kit's LVS on its GDS was stopped
-  unfinished for memory (fklvs9) and the kit's DRC was not run on it;
+  sign-off run: fdecks11 (`--only drc,lvs` on flight9's GDS, rewritten by
+  KLayout) was killed by the kernel for memory beside full10 after
+  20 minutes, with no result;
 - the insertion delay is 255 ps over the specification's 2.6 ns target,
   within the 3.0 ns limit.
 
