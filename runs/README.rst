@@ -782,7 +782,10 @@ route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight8, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
-The CI entry passed on a clean clone of commit 292fe82 (ci13) in 13 minutes,
+The CI entry passed on a clean clone of commit 4de0202 (ci14) in 13 minutes,
+all ten steps, after the stand-in targets and the last pending rows were
+removed; its final DEF and GDS equal ci13's.
+Before that, the CI entry passed on a clean clone of commit 292fe82 (ci13) in 13 minutes,
 all ten steps, with the GDS written by KLayout; it rebuilt route9's final DEF
 byte for byte.
 Before that, the CI entry passed on a clean clone of commit b244487 (ci12) in 13 minutes,

@@ -25,7 +25,8 @@ keeps its spacing at their shared edge, and a clock tree built without the
 smallest buffer. CI rebuilt it byte for byte from a clean clone of commit
 b244487 (ci12, ten of ten steps in 13 minutes); later commits change
 documents and run records only; since then the GDS is written by KLayout
-(commit efa9dde), which CI rebuilt from a clean clone of 292fe82 (ci13).
+(commit efa9dde), which CI rebuilt from clean clones of 292fe82 (ci13) and
+4de0202 (ci14).
 A whole sign-off run on route9 (full10, commit abc2bf0, 49 minutes) passed
 every check but two: routing, whose only failure was that nothing failed
 under its pending row (since removed), and record, since runs/signoff.csv
