@@ -751,6 +751,16 @@ The records below the table give the cause and the fix.
      - 0
      - \-
      - \-
+   * - full11
+     - 5063b69, route9 layout
+     - whole sign-off run with --record, 51 min: SIGNOFF PASS, 29 checks
+     - +0.195
+     - \-
+     - +0.040
+     - \-
+     - 0
+     - \-
+     - \-
    * - fdecks11
      - abc2bf0, flight9 layout, GDS rewritten by KLayout
      - flight sign-off --only drc, lvs; killed by the kernel for memory beside full10 after 20 min
@@ -779,7 +789,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight8, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight8, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit 4de0202 (ci14) in 13 minutes,

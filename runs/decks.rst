@@ -123,6 +123,16 @@ pending row that the hand count on route9 (mark9) had kept, and the row
 was removed (commit 5063b69). The record check needs runs/signoff.csv,
 which only a run with ``--record`` writes.
 
+full11 is the same whole run with ``--record``, started at commit 5063b69
+(the routing row removed); it took 51 minutes and ended::
+
+    PASS  routing      6 of 6 items passed, 2612 s
+    PASS  lvs          12 of 12 items passed, 3041 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ief: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+runs/signoff.csv is the file that it wrote.
+
 fdecks11, ``--only drc,lvs`` on the flight layout's GDS rewritten by
 KLayout, ran beside full10 with its OOM score raised and was killed by the
 kernel for memory after 20 minutes, with no result.

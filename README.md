@@ -17,7 +17,8 @@ at 130 MHz with 12 SRAM macros.
 Both pictures are of route9, placed and routed, made by
 `make doc/layout.png doc/routed.png` (supply nets hidden).
 
-The design is **not signed off**. The figures below come from the runs
+The base revision on route9 is **signed off**: the whole run full11 ended in
+SIGNOFF PASS. The flight revision is not. The figures below come from the runs
 named beside them, which runs/README.rst ties to their commits. The layout
 is route9 (commit b70c58c, runs/route8.rst): the flow at six threads, with
 the back-to-back ring rows held 7.56 um apart so that the SRAMs' Metal2
@@ -30,7 +31,9 @@ documents and run records only; since then the GDS is written by KLayout
 A whole sign-off run on route9 (full10, commit abc2bf0, 49 minutes) passed
 every check but two: routing, whose only failure was that nothing failed
 under its pending row (since removed), and record, since runs/signoff.csv
-had not been written yet (see Closed and open).
+had not been written yet. full11, the whole run with `--record` at commit
+5063b69 (51 minutes), ended `SIGNOFF PASS ief: 29 passed; not applicable:
+frozen, rebuilt, levels, faults, record` and wrote runs/signoff.csv.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -47,7 +50,7 @@ had not been written yet (see Closed and open).
 | power, workload at 130 MHz | - | 100.39 mW (clock 44.7 mW, macros 4.9 mW, leakage 0.05 mW) over a 634 us workload; sign-off power passes | pwr9 |
 | static IR drop | 3% per rail | 0.057% (0.687 mV) worst rail, static, fed at the TopMetal1 pins; sign-off IR passes | pwr9 |
 | DRC and LVS | no marker, clean | sign-off drc passes (0 markers; the kit's main rules, without the extra rules, as `[decks] extra_rules = false` asks, and without density) and sign-off lvs passes (12 of 12 items), on route9 with the GDS written by KLayout; the kit's SRAMs are black boxes equal to the kit's files | decks11 |
-| whole sign-off run | SIGNOFF PASS | FAIL: 28 checks pass; routing failed only on its stale pending row (removed), record on the missing runs/signoff.csv | full10 |
+| whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, DRC, LVS and routing included (full10 before it: routing failed only on its stale pending row, record on the missing runs/signoff.csv) | full11 |
 | router markers | none | 0, with detailed routing closing on its own | route9 |
 | throughput | at most 20,000 cycles per 1,000 samples | 11,000 | bench6, mutwork |
 | result latency | at most 8,192 cycles | 6,312 | bench6, mutwork |
@@ -96,7 +99,8 @@ Closed:
   and from 40 random start states;
 - constraints for the func and shift modes, which pass the early sign-off,
   and the layout's own functional constraints with the test pins free;
-- the whole sign-off run on route9 (full10, runs/decks.rst): lock,
+- the whole sign-off run on route9: SIGNOFF PASS (full11, with `--record`,
+  which wrote runs/signoff.csv; runs/decks.rst); in it and in full10: lock,
   design, size, bench, coverage, placement, structure, antenna, crossings,
   equiv, grid, parasitics, electrical, slack, corners, exceptions,
   constrained, clocks, sdc, power, drc, lvs, ir, macros, gatesim, rtl,
@@ -143,13 +147,6 @@ Closed:
   cannot change the ports, as runs/mutants.rst shows case by case.
 
 Open (`signoff/pending` and runs/):
-- record: the whole run full10 failed only routing and record. Routing's
-  one failure was the pending row ief:routing:rules/*, under which nothing
-  failed: its rules, shorts, opens and layers items all pass on route9, so
-  the row was removed (commit 5063b69). Record wants the figures in
-  runs/signoff.csv, written by a run with `--record`; full11, that run, was
-  started at 14:38 and is not part of this commit. No whole run on route9
-  has yet ended in SIGNOFF PASS;
 - the flight revision's DRC, LVS and routing checks, and its whole
   sign-off run: fdecks11 (`--only drc,lvs` on flight9's GDS, rewritten by
   KLayout) was killed by the kernel for memory beside full10 after
