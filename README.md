@@ -153,6 +153,11 @@ Open (`signoff/pending` and runs/):
   20 minutes, with no result;
 - the insertion delay is 255 ps over the specification's 2.6 ns target,
   within the 3.0 ns limit.
+- not checked by any run: the kit's density rules (no metal fill is drawn,
+  and no limit asks for it) and the kit's extra DRC rules, which
+  `[decks] extra_rules = false` leaves out at this size, as a release
+  does; the SRAMs' insides, which sign-off takes as the kit's once they
+  equal its files.
 
 The design is flat, so the sign-off command's own timing is its flat
 timing. The synthesis, layout, simulation and equivalence tools are named
