@@ -72,3 +72,8 @@ max = 20000
 [[goal]]
 figure = "bench_result_latency_cycles"
 max = 8192
+
+# Outline of the frozen RTL at 62% starting utilization, 3060.48 x 2358.72 um
+[[goal]]
+figure = "die_area_um2"
+max = 7219000
