@@ -86,7 +86,7 @@ export PLATFORM_DIR SRAM_DIR MACROS THREADS FLOW_DIR CORE_UTILIZATION ASPECT COR
 export SDC_FILE := $(SDC_LAYOUT)
 
 # route-gate and signoff are checks, not files
-.PHONY: route-gate signoff
+.PHONY: route-gate clock-gate signoff signoff-base
 .PHONY: synth floorplan place cts global-route route eco final clock-report picture \
 	check-floorplan views clean-flow FORCE
 
@@ -214,7 +214,11 @@ stream_gds = python3 scripts/def_to_gds.py $@ $< $(PLATFORM_DIR)/sg13g2.lyt \
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def scripts/def_to_gds.py
 	$(stream_gds)
 
-$(FLOW_BUILD)/clock_report.pass: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/via_resistance.tcl
+# The report is remade when a limit changes, not only the layout
+$(FLOW_BUILD)/clock_report.sha256: FORCE
+	$(call content_stamp,$(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/via_resistance.tcl,$(LATENCY_LIMIT) $(SKEW_LIMIT) $(HOLD_SHARE_LIMIT))
+
+$(FLOW_BUILD)/clock_report.pass: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/clock_report.sha256
 	$(call clock_report,$(LATENCY_LIMIT),$(SKEW_LIMIT),$(HOLD_SHARE_LIMIT))
 
 $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/6_detail_place.odb $(FLOW_DIR)/picture.tcl
@@ -295,12 +299,33 @@ route-gate: final
 	-$(MAKE) --no-print-directory clock-report
 	python3 scripts/route_gate.py --flow $(FLOW_BUILD)
 
-# Whole sign-off: the routed layout, the project's own checks, then every check
-# of the sign-off command; it runs outside CI
-signoff: final
+# The clock report alone, under the same rule
+clock-gate: final
 	-$(MAKE) --no-print-directory clock-report
+	python3 scripts/route_gate.py --flow $(FLOW_BUILD) --only clock_tree
+
+# Whole sign-off of both revisions from the same checkout, one after the
+# other, since two runs side by side do not fit in memory. Each runs the
+# project's own checks and then every check of the sign-off command, and
+# its verdict line is printed at the end. SIGNOFF_ARGS passes --record or
+# --release to both runs. It runs outside CI.
+SIGNOFF_ARGS ?=
+SIGNOFF_LOG = { signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(2); \
+	echo $$? > $(BUILD)/signoff/$(2).status; } 2>&1 | tee $(BUILD)/signoff/$(2).log; \
+	exit $$(cat $(BUILD)/signoff/$(2).status)
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-flight || status=1; \
+	python3 scripts/verdicts.py $(BUILD)/signoff/ief.log $(BUILD)/signoff/flight.log || status=1; \
+	exit $$status
+
+signoff-base: final
+	$(MAKE) --no-print-directory clock-gate
 	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist scan-flush SCAN_DEF=$(FLOW_BUILD)/final.def
-	signoff run $(CONFIG) -D layout=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ief
+	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/ief.log
+	$(call SIGNOFF_LOG,$(CONFIG) -D layout=$(FLOW_BUILD),ief)
 
 CI_STEPS := model-check bench synth place check-floorplan early xcheck-rtl route-gate equivalence views
 

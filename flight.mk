@@ -19,7 +19,7 @@ export FLIGHT_SLEW_MARGIN FLIGHT_CAP_MARGIN FLIGHT_SETUP_MARGIN FLIGHT_HOLD_MARG
 # Share of the base standard cells that the ECO may add, resize or move
 FLIGHT_CELL_LIMIT := 3.0
 
-.PHONY: flight flight-count signoff-flight flight-clock-report
+.PHONY: flight flight-count flight-frozen signoff-flight flight-clock-report flight-clock-gate
 
 flight: $(FLIGHT_DIR)/final.gds $(FLIGHT_DIR)/final.v
 
@@ -49,12 +49,26 @@ flight-count: $(FLIGHT_DIR)/final.odb $(FLIGHT_BASE_BUILD)
 	python3 scripts/eco_count.py $(FLOW_BUILD)/final.def $(FLIGHT_DIR)/final.def --limit $(FLIGHT_CELL_LIMIT) \
 		--fill $(FILL_CELLS) --macros $(MACROS) --report $(FLIGHT_DIR)/eco_count.txt
 
+# Macros and power grid as in the base, which the sign-off's frozen items
+# leave out; its placement item does not fit, since the ECO moves a cell it
+# resizes.
+flight-frozen: $(FLIGHT_DIR)/final.odb $(FLIGHT_BASE_BUILD)
+	python3 scripts/check_frozen_layout.py $(FLOW_BUILD)/final.def $(FLIGHT_DIR)/final.def --macros $(MACROS)
+
 # Clock report of the flight layout, at the base limits on the tree
+$(FLIGHT_DIR)/clock_report.sha256: FORCE
+	$(call content_stamp,$(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/via_resistance.tcl $(SDC_FLIGHT_LAYOUT_FILES),$(LATENCY_LIMIT) $(SKEW_LIMIT) $(HOLD_SHARE_LIMIT))
+
 $(FLIGHT_DIR)/clock_report.pass: SDC_FILE = $(SDC_FLIGHT_LAYOUT)
-$(FLIGHT_DIR)/clock_report.pass: $(FLIGHT_DIR)/final.odb $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/via_resistance.tcl
+$(FLIGHT_DIR)/clock_report.pass: $(FLIGHT_DIR)/final.odb $(FLIGHT_DIR)/clock_report.sha256
 	$(call clock_report,$(LATENCY_LIMIT),$(SKEW_LIMIT),$(HOLD_SHARE_LIMIT))
 
 flight-clock-report: $(FLIGHT_DIR)/clock_report.pass
+
+# Misses pass only where signoff/pending lists flight_clock_tree
+flight-clock-gate: flight
+	-$(MAKE) --no-print-directory flight-clock-report
+	python3 scripts/route_gate.py --flow $(FLIGHT_DIR) --only clock_tree --prefix flight_
 
 include tools/flight.mk
 
@@ -63,8 +77,8 @@ include tools/flight.mk
 FLIGHT_CHECKS ?=
 
 signoff-flight: flight
-	-$(MAKE) --no-print-directory flight-clock-report
-	$(MAKE) --no-print-directory flight-count flight-equivalence
+	$(MAKE) --no-print-directory flight-clock-gate
+	$(MAKE) --no-print-directory flight-count flight-equivalence flight-frozen
 	$(MAKE) --no-print-directory scan-flush SCAN_DEF=$(FLIGHT_DIR)/final.def CHECKS_DIR=$(FLIGHT_DIR)/checks
-	signoff run $(FLIGHT_CONFIG) -D layout=$(FLIGHT_DIR) -D base=$(FLOW_BUILD) $(if $(FLIGHT_CHECKS),--only $(FLIGHT_CHECKS)) \
-		-j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/flight
+	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/flight.log
+	$(call SIGNOFF_LOG,$(FLIGHT_CONFIG) -D layout=$(FLIGHT_DIR) -D base=$(FLOW_BUILD) $(if $(FLIGHT_CHECKS),--only $(FLIGHT_CHECKS)),flight)

@@ -18,6 +18,9 @@ def pending_keys(path):
     return keys
 
 
+CHECKS = ["router_drc", "flow_slack", "clock_tree"]
+
+
 def read(path):
     with open(path) as f:
         return f.read()
@@ -27,11 +30,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--flow", default="build/flow")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS, help="checks to make")
+    parser.add_argument("--prefix", default="", help="put before each key, for another revision")
     arguments = parser.parse_args()
     keys = pending_keys(arguments.pending)
     failures = []
 
     def judge(key, ok, text):
+        key = arguments.prefix + key
         if ok:
             print("pass  %s: %s" % (key, text))
         elif key in keys:
@@ -41,29 +47,32 @@ def main():
             failures.append(key)
 
     # Router markers after the ECO
-    markers = len(re.findall(r"^violation type:", read(arguments.flow + "/11_eco.drc.rpt"), re.M))
-    judge("router_drc", markers == 0, "%d router DRC markers" % markers)
+    if "router_drc" in arguments.only:
+        markers = len(re.findall(r"^violation type:", read(arguments.flow + "/11_eco.drc.rpt"), re.M))
+        judge("router_drc", markers == 0, "%d router DRC markers" % markers)
 
     # Final repair's slack
-    log = read(arguments.flow + "/final.log")
-    found = {}
-    for kind, value in re.findall(r"^(worst slack max|worst slack min|tns max) (-?[\d.]+)", log, re.M):
-        found[kind] = float(value)
-    if len(found) < 3:
-        print("FAIL  flow_setup: final.log lacks 'worst slack max', 'worst slack min' or 'tns max'")
-        failures.append("flow_setup")
-    else:
-        judge("flow_setup", found["worst slack max"] >= 0,
-              "setup WNS %.3f ns, TNS %.3f ns" % (found["worst slack max"], found["tns max"]))
-        judge("flow_hold", found["worst slack min"] >= 0, "hold WNS %.3f ns" % found["worst slack min"])
+    if "flow_slack" in arguments.only:
+        log = read(arguments.flow + "/final.log")
+        found = {}
+        for kind, value in re.findall(r"^(worst slack max|worst slack min|tns max) (-?[\d.]+)", log, re.M):
+            found[kind] = float(value)
+        if len(found) < 3:
+            print("FAIL  flow_setup: final.log lacks 'worst slack max', 'worst slack min' or 'tns max'")
+            failures.append(arguments.prefix + "flow_setup")
+        else:
+            judge("flow_setup", found["worst slack max"] >= 0,
+                  "setup WNS %.3f ns, TNS %.3f ns" % (found["worst slack max"], found["tns max"]))
+            judge("flow_hold", found["worst slack min"] >= 0, "hold WNS %.3f ns" % found["worst slack min"])
 
     # Clock tree
-    report = read(arguments.flow + "/clock_report.txt").strip().splitlines()
-    if not report or report[-1] not in ("PASS", "FAIL"):
-        print("FAIL  clock_tree: clock_report.txt has no verdict")
-        failures.append("clock_tree")
-    else:
-        judge("clock_tree", report[-1] == "PASS", "; ".join(" ".join(line.split()) for line in report[:-1]))
+    if "clock_tree" in arguments.only:
+        report = read(arguments.flow + "/clock_report.txt").strip().splitlines()
+        if not report or report[-1] not in ("PASS", "FAIL"):
+            print("FAIL  clock_tree: clock_report.txt has no verdict")
+            failures.append(arguments.prefix + "clock_tree")
+        else:
+            judge("clock_tree", report[-1] == "PASS", "; ".join(" ".join(line.split()) for line in report[:-1]))
 
     print("route gate: %d failed" % len(failures))
     return 1 if failures else 0
