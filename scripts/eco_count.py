@@ -70,9 +70,12 @@ def main():
     removed = sorted(set(base) - set(eco))
     resized = []
     moved = []
+    resized_and_moved = []
     for name in sorted(set(base) & set(eco)):
         if base[name][0] != eco[name][0]:
             resized.append(name)
+            if base[name][1] != eco[name][1]:
+                resized_and_moved.append(name)
         elif base[name][1] != eco[name][1]:
             moved.append(name)
 
@@ -82,7 +85,8 @@ def main():
     lines = [
         f"base: {len(base)} standard cells ({len(base_all) - len(base)} fill and macro instances left out)",
         f"flight: {len(eco)} standard cells",
-        f"added {len(added)}, removed {len(removed)}, resized {len(resized)}, moved {len(moved)}",
+        f"added {len(added)}, removed {len(removed)}, resized {len(resized)} ({len(resized_and_moved)} of them also moved), "
+        f"moved {len(moved)}",
         f"disturbed {disturbed} of {len(base)} ({share:.2f} %), limit {args.limit:.2f} %: {'PASS' if passed else 'FAIL'}",
     ]
     print("\n".join(lines))
@@ -94,7 +98,8 @@ def main():
                 for name in names:
                     report.write(f"{kind} {name} {cells[name][0]}\n")
             for name in resized:
-                report.write(f"resized {name} {base[name][0]} -> {eco[name][0]}\n")
+                report.write(f"resized {name} {base[name][0]} -> {eco[name][0]}"
+                             + (f" {base[name][1]} -> {eco[name][1]}" if name in resized_and_moved else "") + "\n")
             for name in moved:
                 report.write(f"moved {name} {eco[name][0]} {base[name][1]} -> {eco[name][1]}\n")
 
