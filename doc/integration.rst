@@ -2,98 +2,236 @@ Integration notes
 =================
 
 The block is delivered as one hard macro for the payload receiver's top
-level, which holds four of them, one per beam. This page lists what the top
-level must provide and what it gets.
+level, which holds four of them, one per beam. The die is 3060.48 x
+2358.72 um (run full11) and holds 12 SRAM macros. It comes in two revisions
+with the same outline, pins, macros, supply grid and clock tree, so the top
+level can take either one without a change to its floorplan.
+
+========== ================================ ======================================= =====================
+revision   layout                           limits                                  sign-off
+========== ================================ ======================================= =====================
+base       route9, the engineering model    1.0 ns maximum transition, 40 ps hold   SIGNOFF PASS (full11)
+                                            uncertainty
+flight     flight9, an ECO on route9        0.75 ns maximum transition, 60 ps hold  passes every check run
+                                            uncertainty                             on it (DRC, LVS and
+                                                                                    routing not yet run)
+========== ================================ ======================================= =====================
+
+Both revisions share the functional clocks, port budgets and setup
+uncertainty (230 ps). The flight limits are those of the specification,
+section Flight revision, and the runs of the flight revision are in the run
+record Flight ECO.
 
 Hand-off views
 --------------
 
-``make views`` writes the views below into ``build/flow/views/``. All of
-them are taken from the routed layout of ``make final``, so they describe
-one and the same layout.
+Each revision has its own views, made from its final layout. ``make views``
+writes the base revision's views into ``build/flow/views/`` and ``make
+views-flight`` writes the flight revision's into ``build/flight/views/``.
+The file set is the same:
 
 ================== ========================================================
 file               content
 ================== ========================================================
 ief.gds            the routed block with the kit's cells and SRAM macros
-                   merged in, a copy of the flow's GDS
-ief.lef            abstract with the signal pins, the supply pins and
+                   merged in
+ief.lef            abstract with the signal pins, the supply straps and
                    obstructions
 ief_slow.lib       timing model at 1.08 V and 125 C
 ief_typ.lib        timing model at 1.20 V and 25 C
 ief_fast.lib       timing model at 1.32 V and -40 C (SRAMs at -55 C)
 ief.spef           parasitics of the routed wires at nominal values
 ief.v              the final Verilog netlist with scan, without fill cells
-ief_func.sdc       the functional constraints (``constraints/func.sdc``)
-ief_shift.sdc      the shift-mode constraints (``constraints/shift.sdc``)
+ief_func.sdc       the functional constraints of the revision
+ief_shift.sdc      the shift-mode constraints of the revision
 ================== ========================================================
 
-The abstract gives each signal pin its shape and antenna areas, and the VDD
-and VSS pins as the TopMetal1 straps. Every layer from Metal1 to TopMetal1 is
-obstructed over the whole outline, so the top level reaches the block only at
-its pins and routes across it on TopMetal2. ``make views`` compares the
-pins of the abstract with those of the layout's DEF by name and count, and
-fails on any difference.
+``make views`` fails if the abstract's pins differ from the layout's by
+name or count. ``make views-compare`` compares the outline and the pins of
+the two revisions' abstracts and fails on any difference.
 
-The platform's extraction rules hold a single set of wire values, with no
-minimum or maximum corner. The wires are therefore extracted once, with the
-via resistances of the technology LEF as in the flow, and one file serves
-every corner. The timing models differ only in the cells. Sign-off scales
+The two SDC files stand alone. The project's constraints count the port
+budgets from the mean clock arrival at the block's registers, which they
+get from a procedure of the sign-off installation. In the hand-off files
+that arrival is a plain number for each clock, measured on the layout of
+the revision, so the top level can read them without that installation.
+
+(arrival values: see runs/views.rst)
+
+The platform's extraction rules hold a single set of wire values, so the
+wires are extracted once and one SPEF serves every corner. Sign-off scales
 the wire capacitance by 1.12 at the slow corner and 0.88 at the fast one,
-so the top level should apply the same factors.
+and the top level should apply the same factors. Each timing model is
+written by a run of the layout tool that loads only its own corner's
+libraries. Its arcs are tables over the input transition and count the
+block's own clock tree, and the clock pins carry the tree's insertion delay
+as minimum and maximum clock tree paths. In functional mode scan_en and test_mode are held
+at 0, so they and the scan ports have no arcs. The FIFO and reset crossings
+inside the block do not touch the ports and are left out of the models.
 
-Each timing model is written in a session of its own, with only that
-corner's libraries loaded. With several corners loaded the model mixes them
-(the fast view then carried the slow corner's minimum period of clk_core,
-7.30 ns instead of 3.35 ns), and a slow clock-to-output in the fast view would
-hide hold misses at the top level. The models are made from the functional
-constraints without the ``set_driving_cell`` line, because some model writers
-add the driving cell's delay to every arc, the clocks' included. The arcs are
-tables over the input transition, so the top level's own drivers set it.
-Port delays do not enter a model. Its arcs run from the block's pins and count the block's own
-clock tree, and the clock pins carry the tree's insertion delay as minimum and
-maximum clock tree paths, so the top level can balance its tree against them.
-In the functional mode scan_en and test_mode are held at 0, so they and the
-scan ports have no arcs. Exceptions inside the block (the FIFO and reset
-crossings) are left out of the models, since they do not touch the ports.
+Clocks
+------
 
-The two SDC files are the constraints as written. They count the port
-budgets from the mean clock arrival at the block's registers, with a procedure
-of the sign-off installation that they source, so they are read where that is
-installed.
+========= ============= ========== ========================================
+clock     functional    shift      pin
+========= ============= ========== ========================================
+clk_core  130 MHz       25 MHz     south edge at the southwest corner
+clk_pkt   50 MHz        25 MHz     east edge, beside the result port
+========= ============= ========== ========================================
 
-Clocks and resets
------------------
+The two clocks are asynchronous and the block holds its own crossing. Both
+revisions are timed with 230 ps of setup uncertainty on each clock, so the
+top level's jitter at the pins must fit in it. The constraints drive
+every input, the clock pins included, with an sg13g2_buf_2 and load every
+output with 20 fF.
 
-clk_core enters at the southwest corner, next to the payload clock
-generator, and clk_pkt on the east edge beside the result port. The two are
-asynchronous, and the block holds its own crossing. Each reset is
-asynchronous and active low, and must be held for at least 200 ns. Either may
-be applied alone, and the interface page gives what each does.
+The top level balances its clock tree against the arrival at the block's
+sinks below. The figures are nominal delays without the 5% derates of the
+constraints, at nominal wire values as in the SPEF, with an sg13g2_buf_2
+driving the clock pin. The flip-flops and the SRAMs' clock pins are given
+apart, because the SRAMs sit on the tree's shorter branches. The shift mode
+uses the same trees and gave the same figures in every case, and clk_pkt
+has no SRAM.
+
+======== ======== ====== ================= ================= ======
+revision clock    corner flip-flops (ns)   SRAM clock pins   run
+                                           (ns)
+======== ======== ====== ================= ================= ======
+base     clk_core slow   2.487 to 2.719    2.409 to 2.662    arr9
+base     clk_core fast   1.201 to 1.311    1.162 to 1.283    arr9
+base     clk_pkt  slow   0.726 to 0.742    \-                arr9
+base     clk_pkt  fast   0.343 to 0.351    \-                arr9
+flight   clk_core slow   2.487 to 2.719    2.406 to 2.662    farr9
+flight   clk_core fast   1.201 to 1.321    1.162 to 1.283    farr9
+flight   clk_pkt  slow   0.729 to 0.746    \-                farr9
+flight   clk_pkt  fast   0.345 to 0.352    \-                farr9
+======== ======== ====== ================= ================= ======
+
+clk_core reaches 29,596 flip-flops and 12 SRAM clock pins, clk_pkt 89
+flip-flops (arr9). The flow's clock report reads 2.855 ns of insertion
+delay on both layouts (route9, flight4), which is the slow maximum above
+with the 5% late derate. The timing models carry the insertion delay as
+tables over the transition at the clock pin, so the top level reads them at
+its own clock slew.
 
 Pins
 ----
 
-The channelizer port is on the west edge, the result port with clk_pkt and
-rst_pkt_n on the east edge, and the scan ports and test_mode on the south
-edge. Port budgets are 2.7 ns of input and output delay on the channelizer
-port (clk_core) and 9 ns on the result port (clk_pkt), counted from the mean
-clock arrival at the block's registers.
+The table is generated by ``scripts/pin_table.py`` from the PINS section
+of the final DEF (run pins9). Positions are pin centres, in x along the
+north and south edges and in y along the east and west edges, from the
+die's lower left corner. The flight revision's DEF has the same 140 pins,
+shape for shape (pins9, ``--same-as``).
+
+.. Generated by scripts/pin_table.py from the PINS section of the final DEF.
+
+===== =============== ====== ==== ============================
+edge  signals         layer  pins position along the edge (um)
+===== =============== ====== ==== ============================
+north none            \-     0    \-
+south clk_core        Metal2 1    38.40
+south rst_core_n      Metal2 1    39.36
+south scan_in[15:0]   Metal2 16   1764.00 to 2211.36
+south scan_out[15:0]  Metal2 16   1768.80 to 2216.16
+south scan_en         Metal2 1    1891.20
+south test_mode       Metal2 1    2245.44
+east  rst_pkt_n       Metal3 1    411.18
+east  res_valid       Metal3 1    412.44
+east  res_ready       Metal3 1    413.70
+east  res_data[63:0]  Metal3 64   414.96 to 494.34
+east  clk_pkt         Metal3 1    495.60
+west  chan_data[31:0] Metal3 32   1412.88 to 1608.18
+west  chan_ready      Metal3 1    1594.32
+west  chan_valid      Metal3 1    1596.84
+===== =============== ====== ==== ============================
+
+====== ========= ====== =======================
+supply layer     straps strap centres in x (um)
+====== ========= ====== =======================
+VDD    TopMetal1 31     12.08 to 3012.08
+VSS    TopMetal1 31     22.08 to 3022.08
+====== ========= ====== =======================
+
+The port budgets are 2.7 ns of input and output delay on the channelizer
+port (clk_core) and 9 ns on the result port (clk_pkt), and 10 ns on the
+scan ports in the shift mode, counted from the mean clock arrival at the
+block's registers.
 
 Power
 -----
 
-Signals use Metal1 to Metal5. The block's supply pins are the vertical
-TopMetal1 straps of VDD and VSS. TopMetal2 is free for the top level, which
-joins the straps from there. The block keeps its static IR drop within 3% of
-the supply when fed on its TopMetal1 straps. The top level's grid adds its
-own drop, so the chip budget must leave room for both.
+Signals use Metal2 to Metal5. The supply pins are vertical TopMetal1
+straps, 5 um wide at a 100 um pitch with VSS 10 um east of VDD, running
+the height of the core (pins9). Sign-off computed the static drop with
+every strap held at the ideal supply.
 
-Test
-----
+======== ====== ===================== ========================== =======
+revision rail   static drop           share of the 3% budget     run
+======== ====== ===================== ========================== =======
+base     VDD    0.05725% (0.687 mV)   1.9%                       full11
+base     VSS    0.05683% (0.682 mV)   1.9%                       full11
+flight   VDD    0.05733% (0.688 mV)   1.9%                       flight7
+flight   VSS    0.05683% (0.682 mV)   1.9%                       flight7
+======== ====== ===================== ========================== =======
 
-In the shift mode both clocks run at 25 MHz with scan_en and test_mode at 1.
-There are 16 chains: scan_in[14:0] to scan_out[14:0] on clk_core and
-scan_in[15] to scan_out[15] on clk_pkt. In test_mode the reset synchronizers
-are bypassed, so the reset pins act directly. In functional mode scan_en and
-test_mode must be tied to 0.
+The block's drop and the top level's drop add. The 3% of the specification
+(section Power grid) is 36 mV of the 1.2 V supply, so the top level's grid
+may drop up to about 35.3 mV from the supply to the straps.
+
+What the top level must provide
+-------------------------------
+
+- Routing over the block on TopMetal2 only. The abstract obstructs Metal1
+  to TopMetal1 over the whole outline, and the pins are reached at the
+  edges.
+- A supply connection from TopMetal2 down to every TopMetal1 strap of VDD
+  and VSS. The drop above assumes all 62 straps are fed.
+- Metal fill and the density rules. No fill is drawn in the block and no
+  block run checks density, nor the kit's extra DRC rules, which sign-off
+  leaves out at this size. Fill drawn inside the outline adds capacitance
+  that is not in the block's parasitics or timing models.
+- The clocks above, asynchronous to each other, at 130 and 50 MHz in
+  functional mode and 25 MHz in the shift mode.
+- Resets. rst_core_n and rst_pkt_n are asynchronous and active low, and
+  each must be held low for at least 200 ns. Either may be applied alone.
+  The interface gives what each does (section Resets).
+- Test ties. In functional mode scan_en, test_mode and scan_in[15:0] must
+  be held at 0, as the functional constraints assume, and scan_out[15:0]
+  then reads 0. scan_en and test_mode may change only with the clocks
+  stopped. In test_mode the reset synchronizers are bypassed, so the reset
+  pins act directly on the registers.
+
+The shift mode has 16 chains: scan_in[14:0] to scan_out[14:0] on clk_core
+and scan_in[15] to scan_out[15] on clk_pkt, with scan_en and test_mode
+at 1.
+
+What rests on the SRAM models
+-----------------------------
+
+The 12 SRAMs are the kit's macros, and some of the block's figures rest on
+their views alone. These are estimates, not checked by any run of ours:
+
+- Layout. DRC and LVS take each SRAM as a black box once its cell in the
+  GDS equals the kit's GDS file, so the block's DRC does not check their
+  insides beyond that.
+- Timing. Their read delay and the setup and hold times at their pins come
+  from the kit's Liberty models. The clock arrivals above stop at their
+  clock pins, and the delay inside is in the same models.
+- Power. Their internal power, and so their share of the power and of the
+  static drop, comes from the same Liberty models.
+
+Flight ECO
+----------
+
+The flight revision is the script ``flow/flight_eco.tcl`` run on the base
+revision's routed database, as delivered, and ``make flight`` rebuilds it.
+``make flight-count`` counts the standard cells that the ECO added,
+resized or moved against 3% of the base revision's standard cells.
+
+Count of the release run: (to be filled in from the release run)
+
+The current count is 848 of 182,440 (0.46%), with 847 cells added and one
+resized, which also moved (run fcount9). ``make flight-equivalence`` proves
+the flight netlist equal to the base netlist in every mode. Sign-off's [frozen] table holds the ports,
+logic, clock tree, pins, pin order and outline of the base, and ``make
+flight-frozen`` holds the macros' places and the power grid's wiring.
