@@ -43,12 +43,6 @@ view_session = STAGE_INPUT=$(VIEW_SOURCE) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) 
 	VIEW_SDC=$(VIEW_DIR)/run/timing.sdc $(LAYOUT) $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/run/$(1).log 2>&1 \
 	|| (tail -30 $(VIEW_DIR)/run/$(1).log; exit 1)
 
-$(VIEW_DIR)/ief.lef $(VIEW_DIR)/run/ief.spef &: $(VIEW_SOURCE) $(FLOW_DIR)/views.tcl $(FLOW_DIR)/via_resistance.tcl | $(VIEW_DIR)/run
-	$(call view_session,abstract,$(VIEW_DIR)/run/ief.spef)
-
-$(VIEW_DIR)/ief_%.lib: $(VIEW_DIR)/ief.spef $(VIEW_DIR)/run/timing.sdc $(FLOW_DIR)/views.tcl
-	$(call view_session,$*,$<)
-
 # Clock report
 # $(1) to $(3) are the limits on insertion delay, skew and the hold buffers' share of cell area.
 # The report is written either way; the stamp only on a pass.
