@@ -74,11 +74,6 @@ LATENCY_LIMIT := 3.0
 SKEW_LIMIT := 0.6
 HOLD_SHARE_LIMIT := 2.0
 
-# Hand-off views
-VIEW_SOURCE ?= $(FLOW_BUILD)/final.odb
-VIEW_DIR ?= $(FLOW_BUILD)/views
-VIEW_CORNERS := slow typ fast
-
 export PLATFORM_DIR SRAM_DIR MACROS THREADS FLOW_DIR CORE_UTILIZATION ASPECT CORE_MARGIN \
 	WEST_STRIP MACRO_GAP COLUMN_GAP BACK_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
 	CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS \
@@ -227,54 +222,7 @@ $(FLOW_BUILD)/placed.png: $(FLOW_BUILD)/6_detail_place.odb $(FLOW_DIR)/picture.t
 $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/final.odb $(FLOW_DIR)/picture.tcl
 	$(call picture,$(FLOW_DIR)/picture.tcl)
 
-# Hand-off views
-# The timing models are written without the driving cell on the inputs,
-# because some model writers count its delay into every arc, the clocks'
-# included.
-$(VIEW_DIR)/run/timing.sdc: $(SDC_FUNC) | $(VIEW_DIR)/run
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEW_DIR)/ief.spef: $(VIEW_DIR)/run/ief.spef
-	ln -f $< $@
-
-$(VIEW_DIR)/ief.v: $(basename $(VIEW_SOURCE)).v | $(VIEW_DIR)/run
-	cp $< $@
-
-$(VIEW_DIR)/ief.gds: $(basename $(VIEW_SOURCE)).gds | $(VIEW_DIR)/run
-	cp $< $@
-
-$(VIEW_DIR)/ief_%.sdc: constraints/%.sdc | $(VIEW_DIR)/run
-	cp $< $@
-
-$(VIEW_DIR)/run:
-	mkdir -p $@
-
-VIEW_FILES := ief.lef ief.v ief.gds ief.spef ief_func.sdc ief_shift.sdc \
-	$(foreach corner,$(VIEW_CORNERS),ief_$(corner).lib)
-
-# The abstract must hold the layout's pins, supplies included, and no others.
-define LEF_PIN_CHECK
-import sys
-lef_pins = [line.split()[1] for line in open(sys.argv[1]) if line.lstrip().startswith("PIN ")]
-def_pins = []
-inside = False
-for line in open(sys.argv[2]):
-    if line.startswith("END PINS"):
-        break
-    if line.startswith("PINS "):
-        inside = True
-    elif inside and line.lstrip().startswith("- "):
-        def_pins.append(line.split()[1])
-missing = sorted(set(def_pins) - set(lef_pins))
-extra = sorted(set(lef_pins) - set(def_pins))
-print(f"pins: {len(lef_pins)} in the abstract, {len(def_pins)} in the layout")
-if missing or extra or len(lef_pins) != len(def_pins):
-    sys.exit(f"abstract pins differ from the layout: missing {missing}, extra {extra}")
-endef
-export LEF_PIN_CHECK
-
-views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
-	python3 -c "$$LEF_PIN_CHECK" $(VIEW_DIR)/ief.lef $(basename $(VIEW_SOURCE)).def
+include views.mk
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(FLOW_BUILD)
