@@ -3,8 +3,8 @@
 # The global routing stage runs again, with its own settings, on the layout's
 # 8_post_cts.odb into CONGESTION_DIR, so the layout's build folder is only read.
 
-CONGESTION_LAYOUT ?= $(BUILD)/flow9
-CONGESTION_ECO ?= $(BUILD)/flight9
+CONGESTION_LAYOUT ?= $(FLOW_BUILD)
+CONGESTION_ECO ?= $(FLIGHT_DIR)
 CONGESTION_RUN ?= cong9
 CONGESTION_DIR ?= $(BUILD)/congestion/$(CONGESTION_RUN)
 CONGESTION_MAP ?= runs/congestion9.png
