@@ -42,21 +42,39 @@ ief_typ.lib        timing model at 1.20 V and 25 C
 ief_fast.lib       timing model at 1.32 V and -40 C (SRAMs at -55 C)
 ief.spef           parasitics of the routed wires at nominal values
 ief.v              the final Verilog netlist with scan, without fill cells
-ief_func.sdc       the functional constraints of the revision
-ief_shift.sdc      the shift-mode constraints of the revision
+ief_func.sdc       the functional constraints of the revision, slow corner
+ief_shift.sdc      the shift-mode constraints of the revision, slow corner
+ief_func_fast.sdc  the functional constraints, fast corner
+ief_shift_fast.sdc the shift-mode constraints, fast corner
 ================== ========================================================
 
 ``make views`` fails if the abstract's pins differ from the layout's by
 name or count. ``make views-compare`` compares the outline and the pins of
 the two revisions' abstracts and fails on any difference.
 
-The two SDC files stand alone. The project's constraints count the port
-budgets from the mean clock arrival at the block's registers, which they
-get from a procedure of the sign-off installation. In the hand-off files
-that arrival is a plain number for each clock, measured on the layout of
-the revision, so the top level can read them without that installation.
+The SDC files stand alone. The project's constraints count the port
+budgets from the clock arrival at a register near the mean arrival of the
+block's registers, which they find with a procedure of the sign-off
+installation. In the hand-off files that arrival is written in as numbers,
+measured on the revision's own layout: the late arrival for every ``-max``
+port delay and the early one for every ``-min``, since the 5% derates put
+them about 0.13 ns either side of the mean on clk_core. The arrivals
+depend on the corner, so each mode has two files. ``ief_func.sdc`` and
+``ief_shift.sdc`` hold the slow corner's arrivals and serve setup,
+``ief_func_fast.sdc`` and ``ief_shift_fast.sdc`` the fast corner's and
+serve hold there. Timed with its own corner's libraries, each file gives
+the final netlist the port slacks of the constraints it came from within
+0.7 ps (runs ports9 and ports10). The file header lists the arrivals, and
+the shift mode's equal the functional ones:
 
-(arrival values: see runs/views.rst)
+======== ======== ====================== ====================== ===============
+revision clock    slow early / late (ns) fast early / late (ns) run
+======== ======== ====================== ====================== ===============
+base     clk_core 2.4850 / 2.7466        1.1904 / 1.3157        views9, views10
+base     clk_pkt  0.6954 / 0.7686        0.3288 / 0.3634        views9, views10
+flight   clk_core 2.4846 / 2.7462        1.1902 / 1.3155        fviews9, views10
+flight   clk_pkt  0.6985 / 0.7720        0.3306 / 0.3654        fviews9, views10
+======== ======== ====================== ====================== ===============
 
 The platform's extraction rules hold a single set of wire values, so the
 wires are extracted once and one SPEF serves every corner. Sign-off scales
