@@ -339,6 +339,36 @@ bit costs several cells. The detector is about 11,800 against 6,000, because
 its frame buffer was not in the estimate. The history's two 288-way read
 selects per macro channel take about 25,000 AND-OR cells on their own.
 
+The routed base layout holds 182,440 standard cells without fill, 46% more
+than the 124,818 of synthesis (run cells9, route9):
+
+================================ ======= ===========================
+kind                             cells   added by
+================================ ======= ===========================
+synthesized logic                81,372  synthesis
+scan flip-flops                  29,685  synthesis, swapped for scan
+clock gates                      4,689   synthesis
+tie cells                        30,004  detailed placement
+timing repair buffers and logic  21,218  placement, repair
+clock tree buffers               6,814   clock tree
+design-rule repair buffers       4,593   repair
+scan_en tree and scan-out gates  2,863   scan stitch
+hold buffers                     1,069   repair
+port buffers                     124     detailed placement
+antenna diodes                   9       detailed routing
+total                            182,440
+================================ ======= ===========================
+
+About half of the growth is tie cells, because the flow gives every
+constant pin its own tie cell (most of them hold the reset pins of
+registers without a reset), where synthesis leaves one of each. Most of
+the rest is buffering. The flow took out 8,261 of synthesis's buffers and
+inverters, most of them in timing-driven placement, and put in 24,932
+timing and design-rule buffers of its own. The clock trees, the scan_en
+tree and hold repair add 10,730 more.
+The flight revision adds 847 hold and design-rule buffers to these
+(183,287 cells, run fcells9).
+
 RTL freeze
 ----------
 
@@ -470,6 +500,40 @@ pins. TopMetal2 is left to the top level. Strap width and pitch are derived
 from the workload's power for a static drop of at most 3% on each rail. In
 the chip the top level's grid adds its own drop, so the block keeps to its
 3% and the integration notes state it.
+
+Clock power
+-----------
+
+On the workload at the typical corner, route9 uses 100.4 mW, and the clock
+takes 76.2 mW of it (run clkpwr9). Sign-off's clock figure of 44.7 mW
+counts the tree buffers and the clock gates with all the clock wires and
+pins they drive. The rest is the internal power that the flip-flops burn
+on each clock edge, which sign-off books as sequential power:
+
+============================= ======= ==================================================
+part                          mW      holds
+============================= ======= ==================================================
+tree buffers                  27.1    6,814 buffers and the wires they drive
+clock gates                   13.8    4,689 gates, their CLK pins and GCLK wires
+flip-flop clock pins          35.3    CLK pin capacitance 3.8, internal power on edges 31.5
+SRAM clock pins               0.01    A_CLK pin capacitance
+total                         76.2
+============================= ======= ==================================================
+
+Of the 29,685 flip-flops, 26,907 (91%) sit behind a clock gate, and none of
+the 12 SRAMs does, because their enables gate the access inside. The
+gates' enable is 1 with a probability of 0.019 on average, or 0.157
+weighted by the registers behind each gate. The weighted figure is high
+because the STFT's step gate, with 3,547 registers, is open for the whole
+workload. With the 2,778 flip-flops that have no gate, 6,325 flip-flops
+see every clock edge. Without the step gate the weighted enable is 0.029.
+
+These are estimates from Liberty models and a zero-delay activity, as at
+sign-off. A flip-flop's clock share is the internal power left when its
+other pins keep their duty but stop toggling. The SRAMs' clock power
+rests on their Liberty models alone, by which an idle clock edge costs no
+internal energy. Their 3.9 mW on clock edges is the access energy of reads
+and writes and is left out of the total.
 
 Flight revision
 ---------------

@@ -1,0 +1,161 @@
+Clock power of route9 on the workload: clkpwr9
+==============================================
+
+The sign-off run full11 puts 44.7 of route9's 100.4 mW in its clock group,
+which holds the tree buffers and the clock gates as instances. That figure
+counts the switching of every clock wire and clock pin, but the internal
+power that a flip-flop burns on each clock edge is booked under sequential
+power. clkpwr9 splits the clock power by part on the same inputs and adds
+the registers' own share.
+
+Inputs and method
+-----------------
+
+``flow/clock_power.tcl`` runs in OpenROAD on route9's final DEF with the
+typical libraries (1.20 V, 25 C), full11's typical extraction and the
+workload activity that full11 made (a density and a duty for each of the
+619,414 connected pins). The SRAMs are read with the typical views that
+full11's power run used, in which the read data arc is combinational. In a
+trial load with the kit's own views (rising_edge), 1,476 pins in the SRAMs'
+read data cones kept no annotated activity. The script stops if any pin is
+left without one.
+
+The clock network is walked from clk_core and clk_pkt through buffers,
+inverters and clock gates, and each sink keeps the nearest gate above it.
+Power is attributed as follows:
+
+======================== ===================================================================
+part                     what it holds
+======================== ===================================================================
+tree buffers             their internal power and leakage, and the switching of the wires
+                         they drive, of their own output pins and of the input pins of the
+                         buffers below, split into the tree above the gates and below them
+clock gates              their internal power and leakage, the switching of their GCLK
+                         wires, and the switching of their own CLK pins
+flip-flop clock pins     switching of the CLK pin capacitance, and the internal power left
+                         when every other pin of the flip-flop keeps its duty but stops
+                         toggling (the clock edges with the data held)
+SRAM clock pins          switching of the A_CLK pin capacitance (the SRAMs' internal power
+                         on clock edges is listed apart)
+======================== ===================================================================
+
+A net's switching power is divided in the shares of its wire and pin
+capacitances, with the capacitances that the timer uses. The sum agrees
+with 0.5 C V2 f at 1.2 V to within 0.01%, and the script stops above 1%. A gate's
+enable is the probability that its GATE pin is 1 (SCE is 0 on the
+workload), and the share of edges that it passes is GCLK's toggle rate over
+CLK's.
+
+Command and commit
+------------------
+
+At commit 038c3d1, with four threads, in about 4 minutes and 2.5 GB::
+
+    PLATFORM_DIR=$FLOW_HOME/platforms/ihp-sg13g2 SRAM_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram \
+    MACROS="RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist" \
+    MACRO_LIBS="build/signoff/full11/power/macro0.lib build/signoff/full11/power/macro1.lib build/signoff/full11/power/macro2.lib" \
+    STAGE_INPUT=build/flow9/final.def SPEF=build/signoff/full11/parasitics/typ_1p20V_25C.spef \
+    ACTIVITY=build/signoff/full11/activity/activity.tcl REPORT=$SCRATCH/clkpwr9.txt THREADS=4 \
+        openroad -no_init -no_splash -threads 4 -exit flow/clock_power.tcl
+
+The report and a table of every gate (``clkpwr9.txt.gates.tsv``) went to a
+scratch folder and are not kept.
+
+Gating
+------
+
+::
+
+    flip-flops behind a clock gate  26907 of 29685 (90.6 %)
+    SRAMs behind a clock gate       0 of 12
+    clock gates                     4689, 138 of them behind another gate
+    tree buffers                    6814, 5551 of them below a gate
+    mean enable over gates          0.019
+    mean enable by registers        0.157 over 26907 registers
+    mean share of edges passed      0.020
+
+All gates are on clk_core. The 89 flip-flops of clk_pkt and 2,689 of
+clk_core have no gate, and no SRAM has one, since the SRAMs' enables gate
+their access inside. Of the 4,689 gates, 4,678 were inferred by synthesis
+and hold 3 to 5 flip-flops each, and 4,188 gates are open less than 1% of
+the time. The explicit gates carry most of the registers:
+
+=============================== ========= ============== ==============
+gate                            registers enable         edges passed
+=============================== ========= ============== ==============
+u_stft.u_step_gate              3,547     1.000          1.000
+lanes[0].u_lane.transform_gate  251       0.560          0.560
+lanes[1].u_lane.transform_gate  251       0.504          0.504
+u_ring_port_0 to 7 capture gate 64 each   0.016 to 0.031 0.016 to 0.031
+=============================== ========= ============== ==============
+
+The step gate is open for the whole workload, so its 3,547 registers see
+every edge, and it alone lifts the register-weighted enable from 0.029 to
+0.157. With the 2,778 flip-flops without a gate, 6,325 flip-flops (21%)
+are clocked at the full 130 MHz on this workload.
+
+Power
+-----
+
+======================================== ======== ========= ======= ======
+part (mW)                                internal switching leakage total
+======================================== ======== ========= ======= ======
+tree above the gates                     12.289   7.898     0.001   20.188
+tree below the gates                     4.549    2.380     0.002   6.931
+clock gates and their wires              9.384    4.380     0.002   13.766
+flip-flop clock pins                     31.470   3.829     0.000   35.299
+SRAM clock pins                          \-       0.009     0.000   0.009
+clock power                                                         76.192
+SRAM internal power on clock edges       3.852                      3.852
+======================================== ======== ========= ======= ======
+
+::
+
+    tree and gate cells as instances  44.718 mW (the sign-off clock group)
+    flip-flop internal power          40.704 mW on the workload, 31.470 mW of it on clock edges
+      of it behind clock gates        18.611 mW
+    SRAM internal power               4.922 mW on the workload, 3.852 mW of it on clock edges
+    clock wire capacitance            88.5 pF
+    wire switching                    5.845 mW above the gates, 1.663 mW below, 0.013 mW on GCLK nets
+    clock port nets, driven outside   0.002 mW, not in the figures above
+
+The tree and gate cells come to 44.718 mW, which is full11's clock figure
+of 44.7 mW, so the inputs are the same. Moving the clock pins' switching
+from those cells to the registers and adding the flip-flops' internal power
+on clock edges (31.47 mW, which full11 counts as sequential) gives 76.2 mW
+of clock power, 76% of the block's 100.4 mW. The tree is 27.1 mW (36%), the
+gates 13.8 mW (18%) and the flip-flops' clock pins 35.3 mW (46%).
+
+Of the flip-flops' 31.47 mW on clock edges, the 2,778 flip-flops without a
+gate burn 12.86 mW, about 4.6 uW each, and the 26,907 behind gates 18.61
+mW. At the ungated rate the step gate's 3,547 flip-flops would account for
+about 16 mW of that, and all gated flip-flops together for about 125 mW if
+they saw every edge (an estimate by scaling, not a run). Each gate's own CLK
+pin toggles on every edge however seldom it opens, which is most of the
+gates' 13.8 mW. Every gate drives one buffer at the root of its own small
+tree (the tree builder's level 0), which then drives the gate's flip-flops.
+
+Estimates
+---------
+
+Every figure here is an estimate from Liberty models and a zero-delay
+simulation's activity, as at sign-off, so glitches are left out (the clock
+nets have none). The split of a flip-flop's internal power into a clock
+part and a data part rests on the held-data pass above, which takes what
+the library's tables give for a clock edge with the data held. The SRAMs'
+clock figures rest entirely on their Liberty models. By those models an
+idle clock edge costs no internal energy, and the 3.85 mW on clock edges is
+the access energy of reads and writes, which is why it is listed apart from
+the clock power. The 1.2 V cross-check of switching power assumes the
+typical library's nominal supply. Only route9 was analysed, not the flight
+revision.
+
+Seen to fail
+------------
+
+With the activity file copied and the GATE lines of the 11 explicit clock
+gates taken out, the script stopped after loading::
+
+    Error: clock_power.tcl, 45 clock power: 11 pins without activity from .../activity_no_enables.tcl
+
+and openroad exited with status 1.
