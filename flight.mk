@@ -16,6 +16,9 @@ FLIGHT_HOLD_MARGIN := 0.03
 FLIGHT_SETTINGS := $(FLIGHT_SLEW_MARGIN) $(FLIGHT_CAP_MARGIN) $(FLIGHT_SETUP_MARGIN) $(FLIGHT_HOLD_MARGIN)
 export FLIGHT_SLEW_MARGIN FLIGHT_CAP_MARGIN FLIGHT_SETUP_MARGIN FLIGHT_HOLD_MARGIN
 
+# The ECO's routing repeats only at the thread count it was signed off with
+FLIGHT_THREADS := 4
+
 # Share of the base standard cells that the ECO may add, resize or move
 FLIGHT_CELL_LIMIT := 3.0
 
@@ -31,10 +34,10 @@ FLIGHT_BASE_BUILD := $(if $(wildcard $(FLOW_BUILD)/final.odb),,$(FLOW_BUILD)/fin
 $(FLIGHT_DIR)/final.sha256: $(FLIGHT_BASE_BUILD) FORCE
 	$(call content_stamp,$(FLOW_BUILD)/11_eco.odb $(FLOW_DIR)/flight_eco.tcl $(FLOW_DIR)/load_corners.tcl \
 		$(FLOW_DIR)/via_resistance.tcl $(SDC_FLIGHT_LAYOUT_FILES) $(TRUNK_LAYERS_TCL) $(ECO_HOOKS),$(SIGNAL_LAYERS) \
-		$(ECO_CAP_SHARE) $(FLIGHT_SETTINGS) $(FILL_CELLS) $(DETAILED_ROUTE_ARGS))
+		$(ECO_CAP_SHARE) $(FLIGHT_SETTINGS) $(FILL_CELLS) $(DETAILED_ROUTE_ARGS) $(FLIGHT_THREADS))
 
 $(FLIGHT_DIR)/final.odb: $(FLIGHT_DIR)/final.sha256
-	STAGE_INPUT=$(FLOW_BUILD)/11_eco.odb STAGE_OUTPUT=$(basename $@) SDC_FILE=$(SDC_FLIGHT_LAYOUT) \
+	STAGE_INPUT=$(FLOW_BUILD)/11_eco.odb STAGE_OUTPUT=$(basename $@) SDC_FILE=$(SDC_FLIGHT_LAYOUT) THREADS=$(FLIGHT_THREADS) \
 		$(LAYOUT) $(FLOW_DIR)/flight_eco.tcl > $(basename $@).log 2>&1 \
 		|| (tail -30 $(basename $@).log; exit 1)
 	grep '^flight ECO:' $(basename $@).log
