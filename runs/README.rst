@@ -781,6 +781,106 @@ The records below the table give the cause and the fix.
      - 0
      - \-
      - \-
+   * - fz1
+     - 2b4ee30 limits, flight9 layout
+     - flight sign-off --only lock, frozen, goals, placement with placement added to [frozen]: frozen fails on 1 moved cell (rebuffer111619); die-area goal passes (7.2188e+06 um2)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 183,287
+     - \-
+   * - cgate
+     - adb0e1a, route9 and flight9
+     - make clock-gate with LATENCY_LIMIT=2.5 and make flight-clock-gate with SKEW_LIMIT=0.2 fail; both pass at the real limits
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - flight12
+     - adb0e1a, flight9 layout
+     - make signoff-flight with --record, 68 min: project checks pass, SIGNOFF PASS ief_flight, 30 checks, DRC, LVS and routing included
+     - +0.205
+     - \-
+     - +0.078
+     - \-
+     - 0
+     - 183,287
+     - 3.396
+   * - flightchk
+     - e9ab797 + thread pin, route9 database
+     - make flight into an empty folder at four threads: DEF, GDS and netlist identical to flight9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 183,287
+     - \-
+   * - cong9
+     - e9ab797, route9 8_post_cts.odb
+     - global routing rerun: congestion report identical to route9's; 286 edges, 448 tracks over (congestion.rst)
+     - \-
+     - \-
+     - \-
+     - 286 edges
+     - \-
+     - \-
+     - \-
+   * - arr9, farr9, pins9, fcount9
+     - e9ab797, route9 and flight9
+     - clock arrivals at the sinks per corner, pins by edge, ECO count 848 (clocks.rst)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - views9, fviews9, ports9
+     - e9ab797, route9 and flight9
+     - hand-off views of both revisions, stand-alone SDC, port slacks within 0.7 ps (views.rst)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - views10, ports10
+     - 038c3d1, route9 and flight9
+     - fast-corner hand-off SDC files; port slacks within 0.08 ps (views.rst)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - cells9, fcells9
+     - 038c3d1, route9 and flight9
+     - final netlists counted by kind (cells.rst)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 182,440
+     - \-
+   * - clkpwr9
+     - 038c3d1, route9, full11's activity
+     - clock power split, 76.2 mW with the flip-flops' clock-edge power (clockpower.rst)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
@@ -789,7 +889,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight8, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit 4de0202 (ci14) in 13 minutes,

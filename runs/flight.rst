@@ -1,5 +1,5 @@
-Flight ECO: flight1 to flight8
-==============================
+Flight ECO: flight1 to flight12
+===============================
 
 The flight revision is ``make flight`` on the base revision's routed
 database (``11_eco.odb``, before fill), with the flight constraints
@@ -185,14 +185,101 @@ same seven survivors (runs/mutants.rst)::
 
     PASS  mutants      2 of 2 items passed, 114 s
 
+The whole run: flight12
+-----------------------
+
+flight12 is ``make signoff-flight FLOW_BUILD=build/flow9
+FLIGHT_DIR=build/flight9 SIGNOFF_ARGS=--record`` at commit adb0e1a, alone
+on the machine but for short layout and timing runs of two to four
+threads. It ran the project's checks first, all passing: the clock report
+at the base limits (2.855 ns, 0.329 ns skew, hold buffers 0.49%), the cell
+count (848 of 182,440, 0.46%), the equivalence job with the base netlist
+(EQUIVALENT), the macros and grid check below and the scan flush (16 of
+16). Then the sign-off command ran every check, in about 62 minutes::
+
+    PASS  frozen       6 of 6 items passed, 1228 s
+    PASS  lvs          12 of 12 items passed, 2175 s
+    PASS  drc          3 of 3 items passed, 3148 s
+    PASS  ir           2 of 2 items passed, 3161 s
+    PASS  mutants      2 of 2 items passed, 3673 s
+    PASS  routing      6 of 6 items passed, 3685 s
+    PASS  gatesim      20 of 20 items passed, 3690 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS ief_flight: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Record had nothing to compare, because ``--record`` wrote the run's 15
+figures to ``runs/signoff.csv`` (commit e13bc01). DRC ran 590 rules of the
+kit's main deck with no marker, the SRAMs as black boxes equal to the
+kit's files. Routing read 0 of 184,038 signal nets open, no short and no
+rule violation. The goal on the die area reads 7,218,820 um2 against at
+most 7,219,000.
+
+============================== ======================= =======================
+figure                         route9 (full11)         flight12
+============================== ======================= =======================
+setup slack (ns)               +0.195                  +0.205
+hold slack (ns)                +0.040 (40 ps)          +0.078 (60 ps)
+worst slew (ns)                0.982 (limit 1.0)       0.683 (limit 0.75)
+power (mW)                     100.39                  100.41
+static IR drop, worst rail     0.057% (0.687 mV)       0.057% (0.688 mV)
+DRC markers                    0                       0
+LVS items                      12 of 12                12 of 12
+mutants caught                 28 of 30, 15 of 20      28 of 30, 15 of 20
+wire length (m)                9.783                   9.786
+============================== ======================= =======================
+
+What is held to the base
+------------------------
+
+Sign-off's [frozen] table holds the ports, the logic, the clock tree, the
+pins, their order and the outline. Its placement item would also hold
+every cell of the base in place, macros included, but the ECO moves one
+cell: rebuffer111619, which it resizes from sg13g2_buf_4 to sg13g2_buf_16,
+is put one row up (run fz1, ``fail placement: 1 changes: rebuffer111619
+(was 2920.32 771.12 MX, is 2920.32 782.46 R0)``). The count script now
+lists such a cell as resized and moved. The table therefore keeps its six
+items, and ``make flight-frozen`` (``scripts/check_frozen_layout.py``)
+compares the two final DEFs for the rest. It fails on any macro whose
+master, place or orientation differs, and on any difference in the supply
+nets' special wiring, which holds the grid on Metal1 to TopMetal1 with its
+vias (93,856 wires and vias on VDD and VSS). On the flight layout it
+passes. On a copy with u_ring_port_0's memory moved 5 um east and one
+TopMetal1 strap of VDD removed it fails::
+
+    FAIL  macro u_ring_port_0.u_ram.macro: was ('RM_IHPSG13_1P_512x64_c2_bm_bist', 'FIXED', '40320', '2156040', 'N'), is ('RM_IHPSG13_1P_512x64_c2_bm_bist', 'FIXED', '45320', '2156040', 'N')
+    FAIL  supply net VDD: 1 wires missing after the ECO (TopMetal1 1), e.g. TopMetal1 5000 + SHAPE STRIPE ( 2912080 11120 ) ( 2912080 2347600 )
+    frozen layout: FAIL
+
+It also fails on a DEF cut short (``no complete COMPONENTS section``).
+
+The clock report as a gate
+--------------------------
+
+``make signoff`` and ``make signoff-flight`` used to run the clock report
+with its failure ignored. Both now run ``make clock-gate`` or ``make
+flight-clock-gate``, which judge the report as the route gate does: a miss
+passes only where ``signoff/pending`` lists ``clock_tree`` or
+``flight_clock_tree``. The report is remade when a limit changes. With a
+limit of 2.5 ns on route9's insertion delay and one of 0.2 ns on the
+flight layout's skew both gates failed (``FAIL  clock_tree: clk_core
+insertion delay 2.855 ns limit 2.500 ns``, ``FAIL  flight_clock_tree: ...
+clk_core skew 0.329 ns limit 0.200 ns``), and at the real limits both
+passed.
+
+Thread count
+------------
+
+The flight layouts were built at four threads, and the base at six.
+``flight.mk`` now pins the ECO at four threads (``FLIGHT_THREADS``) and
+the Makefile's default is six, so that ``make signoff`` rebuilds both
+revisions as they were signed off. ``make flight`` into an empty folder
+(flightchk) gave the flight layout's DEF, GDS and netlist byte for byte.
+
 Not run
 -------
 
-The sign-off command's DRC, LVS and routing checks were not run on either
-flight layout. Of their stand-ins, the kit's LVS on flight4's GDS (fklvs9,
-runs/decks.rst) was stopped unfinished after 1 h 25 min to leave the
-memory to the base layout's decks, and the kit's DRC was not run on it.
 Power, IR drop and gate-level simulation were not run on route8's flight
-layout, nor the four-state reset check on either, which
-reads the RTL and the synthesized netlist that the ECO leaves as they are.
-The whole sign-off run of the flight revision has not been made.
+layout, nor the four-state reset check on either, which reads the RTL and
+the synthesized netlist that the ECO leaves as they are. The kit's own LVS
+and DRC stand-ins of earlier runs are no longer needed, since sign-off's
+DRC and LVS pass on the flight layout (flight12).
