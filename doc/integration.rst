@@ -7,15 +7,14 @@ level, which holds four of them, one per beam. The die is 3060.48 x
 with the same outline, pins, macros, supply grid and clock tree, so the top
 level can take either one without a change to its floorplan.
 
-========== ================================ ======================================= =====================
+========== ================================ ======================================= =======================
 revision   layout                           limits                                  sign-off
-========== ================================ ======================================= =====================
+========== ================================ ======================================= =======================
 base       route9, the engineering model    1.0 ns maximum transition, 40 ps hold   SIGNOFF PASS (full11)
                                             uncertainty
-flight     flight9, an ECO on route9        0.75 ns maximum transition, 60 ps hold  passes every check run
-                                            uncertainty                             on it (DRC, LVS and
-                                                                                    routing not yet run)
-========== ================================ ======================================= =====================
+flight     flight9, an ECO on route9        0.75 ns maximum transition, 60 ps hold  SIGNOFF PASS (flight12)
+                                            uncertainty
+========== ================================ ======================================= =======================
 
 Both revisions share the functional clocks, port budgets and setup
 uncertainty (230 ps). The flight limits are those of the specification,
