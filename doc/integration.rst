@@ -245,10 +245,12 @@ revision's routed database, as delivered, and ``make flight`` rebuilds it.
 ``make flight-count`` counts the standard cells that the ECO added,
 resized or moved against 3% of the base revision's standard cells.
 
-Count of the release run: (to be filled in from the release run)
-
-The current count is 848 of 182,440 (0.46%), with 847 cells added and one
-resized, which also moved (run fcount9). ``make flight-equivalence`` proves
+In the release run (rel2, release 1.0) ``make flight`` rebuilt the flight
+layout byte for byte and the count read 848 of 182,440 standard cells
+(0.46%, limit 3%): 847 added, one resized (rebuffer111619, sg13g2_buf_4 to
+sg13g2_buf_16, which also moved one row), none removed or otherwise
+moved. ``make signoff`` runs all of these for the flight revision, and
+``make signoff-flight`` alone. ``make flight-equivalence`` proves
 the flight netlist equal to the base netlist in every mode. Sign-off's [frozen] table holds the ports,
 logic, clock tree, pins, pin order and outline of the base, and ``make
 flight-frozen`` holds the macros' places and the power grid's wiring.

@@ -881,6 +881,36 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
+   * - ci15
+     - e13bc01, clean clone
+     - CI, all ten steps, 14 min 14 s; final DEF and GDS identical to route9
+     - +0.25 flow
+     - 0.00 flow
+     - +0.07 flow
+     - \-
+     - 0
+     - 182,440
+     - \-
+   * - rel1
+     - e13bc01, clean clone outside the locked limits' folder
+     - make signoff --release; lock N/A; route9 rebuilt byte for byte; stopped after 33 min to rerun with lock compared
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - rel2
+     - 1310728 (release 1.0), clean clone
+     - make signoff SIGNOFF_ARGS=--release, 2 h 08 min: both layouts rebuilt byte for byte, project checks pass, SIGNOFF PASS ief (30) and ief_flight (31); views-flight afterwards passes
+     - +0.195 / +0.205
+     - \-
+     - +0.040 / +0.078
+     - \-
+     - 0 / 0
+     - 182,440 / 183,287
+     - 3.389 / 3.396
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
@@ -889,10 +919,14 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9), ``release.rst`` (rel2, rel1, ci15). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
-The CI entry passed on a clean clone of commit 4de0202 (ci14) in 13 minutes,
+The CI entry passed on a clean clone of commit e13bc01 (ci15) in 14 minutes,
+all ten steps, with the views in views.mk and the thread counts pinned; it
+rebuilt route9's final DEF and GDS byte for byte. Later commits change
+documents and run records only.
+Before that, the CI entry passed on a clean clone of commit 4de0202 (ci14) in 13 minutes,
 all ten steps, after the stand-in targets and the last pending rows were
 removed; its final DEF and GDS equal ci13's.
 Before that, the CI entry passed on a clean clone of commit 292fe82 (ci13) in 13 minutes,
