@@ -535,6 +535,107 @@ rests on their Liberty models alone, by which an idle clock edge costs no
 internal energy. Their 3.9 mW on clock edges is the access energy of reads
 and writes and is left out of the total.
 
+Gating plan
+~~~~~~~~~~~
+
+The plan for the next layout revision takes the clock power down in three
+parts. The unit figures come from clkpwr9: a flip-flop on an ungated clock
+burns about 5.2 uW on clock edges (4.63 uW internal, 0.55 uW of pin
+switching), every sink of the tree above the gates costs about 2.7 uW of
+that tree (20.2 mW over 7,479 sinks), and a clock gate costs 2.94 uW with its
+CLK pin and GCLK wire (13.8 mW over 4,689 gates). The enables below were
+measured on the workload run of the bench in the simulator, with the plan's
+RTL (trial gate1, runs/gating.rst).
+
+When the STFT steps. The engine must step on every cycle in which a pair is
+taken (``held_valid``), since the input register does not wait, and between
+frames while any pair is still in the pipeline, from the window register to
+the last stage, so that the last pairs of a frame come out without a next
+frame. It can hold whenever no pair is in flight, and, as before, inside a
+frame while the next pair has not come. A count of the pairs in flight,
+up by one for each pair taken and down by one for each pair that leaves the
+last stage, both on a step, tells the two apart; it never passes 39, since
+a pair leaves 38 steps after it is taken. Holding an empty pipeline only
+keeps values that no valid pair reads, and ``out_valid`` is still cleared
+on the free clock. The step enable falls from 1.000 to 0.362 (29,777 of
+82,354 cycles), so the 3,547 flip-flops behind the step gate save about
+3,547 x 5.2 uW x 0.638 = 11.8 mW, and the tree below the step gate about
+the same share of its part of the 6.9 mW below the gates.
+
+Which ungated flip-flops get a gate. Of the 2,778 flip-flops on no gate in
+route9's netlist (``scripts/gate_groups.py`` on the synthesized netlist):
+
+=================================== ====== ========================================================
+registers                           flops  plan
+=================================== ====== ========================================================
+lane fill data stages, both lanes   646    load only with the stage's valid, so synthesis gates
+                                           them; the fill's valid is 1 on 0.078 of the cycles
+STFT input register                 84     loads only with ``in_valid`` (0.254 of the cycles);
+                                           nothing reads it without ``held_valid``
+sets of two to eight bits           118    gated by synthesis from two bits up (below), beside
+                                           the sets of three and more that it gated before
+egress FIFO entries                 512    no gate: the write enable is the arbitration's accept
+                                           of the same cycle, which synthesis finds late
+                                           (SEQ-011, 562 bits with a late or untimed enable)
+excise hit counts and blank flags   320    no gate: each counter or flag has an enable of its own
+                                           of one to three bits that differ by bit
+ring and history read data          224    no gate: they load on every read from the SRAM and the
+                                           288-way select, and the ring read path has about
+                                           0.35 ns left (timing budget)
+other data words without an enable  290    not in this plan: each needs its own proof that no
+                                           reader takes a held value (scheduler engine words,
+                                           forward indices, floor update, mask word, input word)
+control, valids, counts, states     495    change on most cycles or are single bits, with 24
+                                           synchronizer and Gray pointer bits of clk_core; a
+                                           gate saves nothing
+clk_pkt result side                 89     the result register loads on the port's ready, an input
+                                           of the packet processor; the synchronizers and Gray
+                                           pointers must see every edge
+=================================== ====== ========================================================
+
+The 730 flip-flops of the first two rows leave the ungated set: at about
+(5.2 + 2.7) uW each, less their enables, they save 646 x 7.9 uW x 0.922 +
+84 x 7.9 uW x 0.746 = 5.2 mW, less about 0.5 mW for the roughly 95 gates
+they need.
+
+How many registers one gate may clock. Every gate's CLK pin toggles on
+every edge however seldom it opens, and route9's 4,678 inferred gates held
+3 to 5 flip-flops each, split from 817 enable sets.
+
+* Smallest group: two flip-flops. A gate costs about 5.6 uW (2.94 uW of its
+  own and 2.7 uW as a sink of the tree above), and each flip-flop behind it
+  saves 7.9 uW on the share of edges that the gate blocks. Two flip-flops
+  pay for their gate at an enable under 0.64; one alone only under 0.29, so
+  single bits keep their enable multiplexer.
+* Largest group in synthesis: eight flip-flops. That is what one
+  sg13g2_slgcp_1 drives without a buffer tree behind it; allowed 64,
+  synthesis still split every set at eight (trial synth11a).
+* Larger groups are explicit gates in the RTL, where the tree builder puts
+  the buffers behind the gate: one gate for each 24-bit word of the two
+  sample histories (576 gates for 13,824 flip-flops, which synthesis split
+  into 2,880 gates), beside the step, transform and capture gates that were
+  already there.
+
+With these sizes the gates drop from 4,689 to 1,864 (synthesis trial
+synth11c), 2,825 fewer, which saves about 2,825 x 5.6 uW = 15.9 mW of gates
+and of the tree above them, less the buffers that the larger groups need
+below their gates, which switch only when their gate opens.
+
+Expected saving, from clkpwr9's figures:
+
+=============================== ======== ============================================
+part                            mW       from
+=============================== ======== ============================================
+STFT step                       about 12 step enable 1.000 to 0.362
+lane fill and STFT input        about 5  730 flip-flops behind gates
+group sizes and history words   about 16 2,825 fewer gates
+total                           about 33 100.4 mW to about 67 mW on the workload
+=============================== ======== ============================================
+
+These are estimates by scaling; the layout's own clock-power record and the
+sign-off power figure decide. The target is at most 80 mW on the workload
+for both revisions.
+
 Flight revision
 ---------------
 
