@@ -4,9 +4,10 @@
 // a step through six butterfly stages joined by delay commutators. Forward
 // frames are windowed on the way in and their bins scaled and saturated on
 // the way out, inverse frames give the cleaned centre sample of each output
-// pair. The pipeline runs on a gated clock that takes one step per cycle,
-// except while a frame has started at the input and its next pair has not
-// come, so that pairs keep their places in the commutators.
+// pair. The pipeline runs on a gated clock that takes one step per cycle
+// while it holds pairs, except while a frame has started at the input and its
+// next pair has not come, so that pairs keep their places in the
+// commutators. With no pair in it, it holds.
 
 module ief_stft (
     input  wire        clk,
@@ -43,21 +44,39 @@ module ief_stft (
         end
     end
 
+    // Loaded only with a pair, since nothing reads them without held_valid.
     always @(posedge clk) begin
-        held_first   <= in_first;
-        held_inverse <= in_inverse;
-        held_tag     <= in_tag;
-        held_a       <= in_a;
-        held_b       <= in_b;
+        if (in_valid) begin
+            held_first   <= in_first;
+            held_inverse <= in_inverse;
+            held_tag     <= in_tag;
+            held_a       <= in_a;
+            held_b       <= in_b;
+        end
     end
 
     // Step control
-    // The pipeline waits only inside an input frame. The pairs of the frame
-    // before, which may still be on their way out, wait with it.
+    // The pipeline steps with every pair taken. Between frames it steps
+    // only while pairs are in flight, from the window register to the last
+    // stage, so that an empty pipeline holds. Inside an input frame it waits
+    // for the next pair, and the pairs of the frame before, which may still
+    // be on their way out, wait with it.
     reg [4:0] input_position;
+    reg [5:0] in_flight;
+    wire      pair5_valid;
 
-    wire step = held_valid || (input_position == 5'd0);
+    wire step = held_valid || ((input_position == 5'd0) && (in_flight != 6'd0));
     wire step_clk;
+
+    // At most 39 pairs are in flight: a pair leaves the last stage 38 steps
+    // after it is taken.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_flight <= 6'd0;
+        end else if (step) begin
+            in_flight <= in_flight + {5'd0, held_valid} - {5'd0, pair5_valid};
+        end
+    end
 
     ief_clock_gate u_step_gate (
         .clk         (clk),
@@ -353,7 +372,6 @@ module ief_stft (
     );
 
     // Stage 5 pairs
-    wire        pair5_valid;
     wire        pair5_inverse;
     wire [43:0] pair5_a;
     wire [43:0] pair5_b;
