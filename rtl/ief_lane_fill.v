@@ -27,9 +27,14 @@ module ief_lane_fill (
         end
     end
 
+    // The data registers of each stage load only with a sample, so that
+    // their clock is gated while the lane waits; nothing reads them without
+    // the stage's valid.
     always @(posedge clk) begin
-        index_in <= sample_index;
-        data_in <= sample_data;
+        if (sample_valid) begin
+            index_in <= sample_index;
+            data_in <= sample_data;
+        end
     end
 
     // chirp phase and sample power
@@ -65,10 +70,12 @@ module ief_lane_fill (
     end
 
     always @(posedge clk) begin
-        index_phase <= index_in;
-        data_phase <= data_in;
-        angle <= phase;
-        power <= re_square + im_square;
+        if (valid_in) begin
+            index_phase <= index_in;
+            data_phase <= data_in;
+            angle <= phase;
+            power <= re_square + im_square;
+        end
     end
 
     // kept energy
@@ -122,13 +129,15 @@ module ief_lane_fill (
     end
 
     always @(posedge clk) begin
-        index_chirp <= index_phase;
-        re_chirp <= re_phase;
-        im_chirp <= im_phase;
-        sum_chirp <= re_phase + im_phase;
-        cos_chirp <= cos_value;
-        cos_minus_sin <= cos_value - sin_value;
-        minus_cos_sin <= -cos_value - sin_value;
+        if (valid_phase) begin
+            index_chirp <= index_phase;
+            re_chirp <= re_phase;
+            im_chirp <= im_phase;
+            sum_chirp <= re_phase + im_phase;
+            cos_chirp <= cos_value;
+            cos_minus_sin <= cos_value - sin_value;
+            minus_cos_sin <= -cos_value - sin_value;
+        end
     end
 
     // products
@@ -147,10 +156,12 @@ module ief_lane_fill (
     end
 
     always @(posedge clk) begin
-        index_product <= index_chirp;
-        product_sum <= cos_chirp * sum_chirp;
-        product_re <= re_chirp * minus_cos_sin;
-        product_im <= im_chirp * cos_minus_sin;
+        if (valid_chirp) begin
+            index_product <= index_chirp;
+            product_sum <= cos_chirp * sum_chirp;
+            product_re <= re_chirp * minus_cos_sin;
+            product_im <= im_chirp * cos_minus_sin;
+        end
     end
 
     // dechirped sample
@@ -170,8 +181,10 @@ module ief_lane_fill (
     end
 
     always @(posedge clk) begin
-        index_z <= index_product;
-        z <= {z_re[29:14], z_im[29:14]};
+        if (valid_product) begin
+            index_z <= index_product;
+            z <= {z_re[29:14], z_im[29:14]};
+        end
     end
 
     // workspace write
