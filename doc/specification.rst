@@ -552,10 +552,11 @@ taken (``held_valid``), since the input register does not wait, and between
 frames while any pair is still in the pipeline, from the window register to
 the last stage, so that the last pairs of a frame come out without a next
 frame. It can hold whenever no pair is in flight, and, as before, inside a
-frame while the next pair has not come. A count of the pairs in flight,
-up by one for each pair taken and down by one for each pair that leaves the
-last stage, both on a step, tells the two apart; it never passes 39, since
-a pair leaves 38 steps after it is taken. Holding an empty pipeline only
+frame while the next pair has not come. The OR of the pipeline's 37 valid
+flags (the window register's, the five stages' and the five commutators'
+delay lines) tells the two apart, so no separate count can disagree with
+them, and a valid flag that a random start state leaves at 1 opens the gate
+during reset, which then clears it. Holding an empty pipeline only
 keeps values that no valid pair reads, and ``out_valid`` is still cleared
 on the free clock. The step enable falls from 1.000 to 0.362 (29,777 of
 82,354 cycles), so the 3,547 flip-flops behind the step gate save about

@@ -57,26 +57,16 @@ module ief_stft (
 
     // Step control
     // The pipeline steps with every pair taken. Between frames it steps
-    // only while pairs are in flight, from the window register to the last
-    // stage, so that an empty pipeline holds. Inside an input frame it waits
-    // for the next pair, and the pairs of the frame before, which may still
-    // be on their way out, wait with it.
+    // only while a valid pair is left anywhere from the window register to
+    // the last stage, so that an empty pipeline holds; the valid flags
+    // themselves tell, so no count can disagree with them. Inside an input
+    // frame it waits for the next pair, and the pairs of the frame before,
+    // which may still be on their way out, wait with it.
     reg [4:0] input_position;
-    reg [5:0] in_flight;
-    wire      pair5_valid;
+    wire      in_flight;
 
-    wire step = held_valid || ((input_position == 5'd0) && (in_flight != 6'd0));
+    wire step = held_valid || ((input_position == 5'd0) && in_flight);
     wire step_clk;
-
-    // At most 39 pairs are in flight: a pair leaves the last stage 38 steps
-    // after it is taken.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            in_flight <= 6'd0;
-        end else if (step) begin
-            in_flight <= in_flight + {5'd0, held_valid} - {5'd0, pair5_valid};
-        end
-    end
 
     ief_clock_gate u_step_gate (
         .clk         (clk),
@@ -150,6 +140,7 @@ module ief_stft (
     wire [31:0] tapered = {weighted_re[29:14], weighted_im[29:14]};
 
     reg        window_valid;
+    wire [4:0] pair_busy;
     reg        window_inverse;
     reg [31:0] window_a;
     reg [31:0] window_b;
@@ -170,6 +161,14 @@ module ief_stft (
 
     // Stage 0
     wire        stage0_valid;
+    wire        stage1_valid;
+    wire        stage2_valid;
+    wire        stage3_valid;
+    wire        stage4_valid;
+
+    assign in_flight = window_valid || stage0_valid || stage1_valid || stage2_valid ||
+                       stage3_valid || stage4_valid || (|pair_busy);
+
     wire        stage0_inverse;
     wire [35:0] stage0_sum;
     wire [35:0] stage0_rotated;
@@ -211,10 +210,10 @@ module ief_stft (
         .out_valid   (pair1_valid),
         .out_inverse (pair1_inverse),
         .out_a       (pair1_a),
-        .out_b       (pair1_b)
+        .out_b       (pair1_b),
+        .busy        (pair_busy[0])
     );
 
-    wire        stage1_valid;
     wire        stage1_inverse;
     wire [37:0] stage1_sum;
     wire [37:0] stage1_rotated;
@@ -256,10 +255,10 @@ module ief_stft (
         .out_valid   (pair2_valid),
         .out_inverse (pair2_inverse),
         .out_a       (pair2_a),
-        .out_b       (pair2_b)
+        .out_b       (pair2_b),
+        .busy        (pair_busy[1])
     );
 
-    wire        stage2_valid;
     wire        stage2_inverse;
     wire [39:0] stage2_sum;
     wire [39:0] stage2_rotated;
@@ -301,10 +300,10 @@ module ief_stft (
         .out_valid   (pair3_valid),
         .out_inverse (pair3_inverse),
         .out_a       (pair3_a),
-        .out_b       (pair3_b)
+        .out_b       (pair3_b),
+        .busy        (pair_busy[2])
     );
 
-    wire        stage3_valid;
     wire        stage3_inverse;
     wire [41:0] stage3_sum;
     wire [41:0] stage3_rotated;
@@ -346,10 +345,10 @@ module ief_stft (
         .out_valid   (pair4_valid),
         .out_inverse (pair4_inverse),
         .out_a       (pair4_a),
-        .out_b       (pair4_b)
+        .out_b       (pair4_b),
+        .busy        (pair_busy[3])
     );
 
-    wire        stage4_valid;
     wire        stage4_inverse;
     wire [43:0] stage4_sum;
     wire [43:0] stage4_rotated;
@@ -372,6 +371,7 @@ module ief_stft (
     );
 
     // Stage 5 pairs
+    wire        pair5_valid;
     wire        pair5_inverse;
     wire [43:0] pair5_a;
     wire [43:0] pair5_b;
@@ -390,7 +390,8 @@ module ief_stft (
         .out_valid   (pair5_valid),
         .out_inverse (pair5_inverse),
         .out_a       (pair5_a),
-        .out_b       (pair5_b)
+        .out_b       (pair5_b),
+        .busy        (pair_busy[4])
     );
 
     // Stage 5 butterfly with the output rounding

@@ -21,7 +21,8 @@ module ief_stft_commutator #(
     output wire             out_valid,
     output wire             out_inverse,
     output wire [WIDTH-1:0] out_a,
-    output wire [WIDTH-1:0] out_b
+    output wire [WIDTH-1:0] out_b,
+    output wire             busy
 );
 
     localparam DEPTH = 1 << DEPTH_BITS;
@@ -90,6 +91,7 @@ module ief_stft_commutator #(
     end
 
     assign out_valid   = valid_line[DEPTH-1];
+    assign busy        = |valid_line;
     assign out_inverse = inverse_line[DEPTH-1];
 
 endmodule
