@@ -131,8 +131,7 @@ module ief #(
         .history_data_a0       (history_data_a0),
         .history_data_b0       (history_data_b0),
         .history_data_a1       (history_data_a1),
-        .history_data_b1       (history_data_b1),
-        .scan_en               (scan_en)
+        .history_data_b1       (history_data_b1)
     );
 
     // Scheduler

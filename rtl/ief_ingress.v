@@ -58,9 +58,7 @@ module ief_ingress #(
     output wire [23:0]          history_data_a0,
     output wire [23:0]          history_data_b0,
     output wire [23:0]          history_data_a1,
-    output wire [23:0]          history_data_b1,
-
-    input  wire                 scan_en
+    output wire [23:0]          history_data_b1
 );
 
     localparam LANE_SHIFT = (LANES == 4) ? 3 : 4;
@@ -414,8 +412,7 @@ module ief_ingress #(
         .read_index_a (history_read_index_a),
         .read_index_b (history_read_index_b),
         .read_data_a  (history_data_a0),
-        .read_data_b  (history_data_b0),
-        .scan_en      (scan_en)
+        .read_data_b  (history_data_b0)
     );
 
     ief_history u_history_1 (
@@ -426,8 +423,7 @@ module ief_ingress #(
         .read_index_a (history_read_index_a),
         .read_index_b (history_read_index_b),
         .read_data_a  (history_data_a1),
-        .read_data_b  (history_data_b1),
-        .scan_en      (scan_en)
+        .read_data_b  (history_data_b1)
     );
 
     // Input power
