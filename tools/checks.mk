@@ -25,7 +25,7 @@ SRAM_MODELS := $(MACROS:%=$(SRAM_DIR)/verilog/%.v) $(SRAM_DIR)/verilog/RM_IHPSG1
 SIM := timeout $(CHECK_TIMEOUT) poppy sim
 SIM_OPTIONS := -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --seed $(CHECK_SEED)
 
-.PHONY: xcheck-rtl xcheck-netlist scan-flush
+.PHONY: xcheck-rtl xcheck-netlist scan-flush stft-start-check
 
 xcheck-rtl: $(CHECKS_DIR)/xcheck_rtl.pass
 xcheck-netlist: $(CHECKS_DIR)/xcheck_netlist.pass
@@ -73,4 +73,23 @@ $(CHECKS_DIR)/scan_flush.pass: $(SCAN_DIR)/ief.v scripts/scan_chains.py $(CELL_M
 		> $(SCAN_DIR)/flush.log 2>&1; flush=$$?; \
 	grep -E '^(chain|scan flush|ERROR|FATAL)' $(SCAN_DIR)/flush.log | grep -v 'step'; \
 	test $$chains -eq 0 && test $$flush -eq 0 && grep -q '^scan flush: 16 passed, 0 failed' $(SCAN_DIR)/flush.log
+	touch $@
+
+# Engine start state
+# The config run with the engine's step-clocked flags written during reset;
+# it passes only if the reset clears them and the bench ends with its pass
+# line.
+STFT_START_RTL_FILES ?= $(RTL_FILES)
+
+stft-start-check: $(CHECKS_DIR)/stft_start.pass
+
+$(CHECKS_DIR)/stft_start.pass: $(STFT_START_RTL_FILES) $(CELL_MODELS) $(SRAM_MODELS) tb/ief_tb.sv checks/stft_start_state.sv
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $@
+	printf '%s\n' $(STFT_START_RTL_FILES) $(SRAM_MODELS) tb/ief_tb.sv checks/stft_start_state.sv > $(basename $@).f
+	$(SIM) -f $(basename $@).f -v $(CELL_MODEL_DIR)/sg13g2_stdcell.v $(CELL_MODEL_DIR)/sg13g2_udp.v $(SIM_OPTIONS) \
+		--top ief_tb --top stft_start_state +test=config > $(basename $@).log 2>&1 \
+		|| { grep -E 'stft start|SUMMARY|BENCH|rror' $(basename $@).log | head -20; exit 1; }
+	grep -E '^stft start state: cleared' $(basename $@).log
+	grep -E '^BENCH PASS' $(basename $@).log
 	touch $@
