@@ -20,13 +20,23 @@ MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHP
 # The layout repeats only at the same thread count; route9 was built at six
 THREADS ?= 6
 
+# Synthesis: the fewest and the most flip-flops that one inferred clock
+# gate may clock (the clock power section of the specification)
+GATE_MIN_BITS := 2
+GATE_MAX_BITS := 8
+SYNTH_SETTINGS := $(MACROS) $(GATE_MIN_BITS) $(GATE_MAX_BITS)
+
 # Floorplan
+# The outline of release 1.0, which the frozen RTL gave at 62% starting
+# utilization and an aspect ratio of 1.3; later netlists fit into it.
 CORE_UTILIZATION := 0.62
-ASPECT := 1.3
+DIE_WIDTH := 3060.48
+DIE_HEIGHT := 2358.72
 CORE_MARGIN := 10.0
 WEST_STRIP := 30.0
 MACRO_GAP := 20.0
 COLUMN_GAP := 100.0
+EAST_GAP := 20.0
 # Gap between the back-to-back ring rows (two cell rows), and the least gap
 # between any two macros that the floorplan check accepts
 BACK_GAP := 7.56
@@ -34,13 +44,16 @@ MACRO_SPACING := 5.0
 HALO := 10.0
 EGRESS_SHARE := 0.2
 SIGNAL_LAYERS := Metal2-Metal5
-FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(ASPECT) $(CORE_MARGIN) $(WEST_STRIP) $(MACRO_GAP) $(COLUMN_GAP) $(BACK_GAP) $(HALO) $(EGRESS_SHARE) $(SIGNAL_LAYERS)
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(WEST_STRIP) $(MACRO_GAP) $(COLUMN_GAP) $(EAST_GAP) $(BACK_GAP) $(HALO) $(EGRESS_SHARE) $(SIGNAL_LAYERS)
 
 # Scan
 CORE_CHAINS := 15
 
 # Placement
 PLACE_DENSITY := 0.65
+# Tie cells: pins for one tie cell, and the tile that bounds its net (um)
+TIE_FANOUT := 16
+TIE_TILE := 50
 
 # Clock trees
 CTS_MAX_SKEW := 0.3
@@ -75,9 +88,9 @@ LATENCY_LIMIT := 3.0
 SKEW_LIMIT := 0.6
 HOLD_SHARE_LIMIT := 2.0
 
-export PLATFORM_DIR SRAM_DIR MACROS THREADS FLOW_DIR CORE_UTILIZATION ASPECT CORE_MARGIN \
-	WEST_STRIP MACRO_GAP COLUMN_GAP BACK_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
-	CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS \
+export PLATFORM_DIR SRAM_DIR MACROS GATE_MIN_BITS GATE_MAX_BITS THREADS FLOW_DIR CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT CORE_MARGIN \
+	WEST_STRIP MACRO_GAP COLUMN_GAP EAST_GAP BACK_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
+	TIE_FANOUT TIE_TILE CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS \
 	ECO_TRUNK_BUFFER ECO_REROUTE_NETS PIN_VIA_CLEARANCE ECO_SETUP_MARGIN ECO_CAP_SHARE
 export SDC_FILE := $(SDC_LAYOUT)
 
@@ -100,7 +113,7 @@ check-floorplan: $(FLOW_BUILD)/6_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/6_detail_place.def \
 		--start-def $(FLOW_BUILD)/2_scan_swap.def \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
-		--utilization $(CORE_UTILIZATION) --aspect $(ASPECT) --halo $(HALO) --macro-spacing $(MACRO_SPACING) \
+		--utilization $(CORE_UTILIZATION) --die $(DIE_WIDTH) $(DIE_HEIGHT) --halo $(HALO) --macro-spacing $(MACRO_SPACING) \
 		--signal-layers $(SIGNAL_LAYERS) --core-chains $(CORE_CHAINS)
 
 # Stages rerun when the content of their inputs or settings changed, not
@@ -110,7 +123,7 @@ content_stamp = mkdir -p $(dir $@) && { sha256sum $(1); echo '$(2)'; } > $@.new 
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(MACROS))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl,$(SYNTH_SETTINGS))
 
 include tools/flow.mk
 include tools/checks.mk
@@ -154,7 +167,7 @@ $(FLOW_BUILD)/5_scan_stitch.odb: $(FLOW_BUILD)/5_scan_stitch.sha256
 	$(call layout_stage,$(FLOW_DIR)/scan_stitch.tcl)
 
 $(FLOW_BUILD)/6_detail_place.sha256: $(FLOW_BUILD)/5_scan_stitch.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/load.tcl $(SDC_LAYOUT_FILES),)
+	$(call content_stamp,$< $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/tie_share.tcl $(FLOW_DIR)/load.tcl $(SDC_LAYOUT_FILES),$(TIE_FANOUT) $(TIE_TILE))
 $(FLOW_BUILD)/6_detail_place.odb: STAGE_INPUT = $(FLOW_BUILD)/5_scan_stitch.odb
 $(FLOW_BUILD)/6_detail_place.odb: $(FLOW_BUILD)/6_detail_place.sha256
 	$(call layout_stage,$(FLOW_DIR)/detail_place.tcl)
@@ -272,11 +285,11 @@ signoff:
 
 signoff-base: final
 	$(MAKE) --no-print-directory clock-gate
-	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist scan-flush SCAN_DEF=$(FLOW_BUILD)/final.def
+	$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist stft-start-check scan-flush SCAN_DEF=$(FLOW_BUILD)/final.def
 	mkdir -p $(BUILD)/signoff && rm -f $(BUILD)/signoff/ief.log
 	$(call SIGNOFF_LOG,$(CONFIG) -D layout=$(FLOW_BUILD),ief)
 
-CI_STEPS := model-check bench synth place check-floorplan early xcheck-rtl route-gate equivalence views
+CI_STEPS := model-check bench synth place check-floorplan early xcheck-rtl stft-start-check route-gate equivalence views
 
 ci:
 	@passed=0; for step in $(CI_STEPS); do \

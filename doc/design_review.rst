@@ -140,3 +140,55 @@ flow's runs recorded under runs/.
        by the word, so the old frame is detected with the old running power
        however late it runs, and new windows never count it.
      - config run (word right after a frame's last sample)
+
+Gating plan
+-----------
+
+The gating plan of the specification's clock power section was reviewed
+against the requirements and the plan alone, by working concrete cases
+through it: channels at the sustained rate and in bursts, a long result
+stall, each reset alone and both in mid-traffic, a configuration word
+during a symbol and a restart, scan shift and test_mode with the new
+gates, and hold into the newly gated registers. The engine's outputs, the
+lanes' fill writes, the engine's input pairs and the history reads were
+compared cycle by cycle with the release 1.0 RTL in the workload, stall,
+reset_core and config runs and were identical. Every gate has its test
+enable on scan_en. The faults found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The engine's step gate was shut during reset, where the old step
+       condition held it open. A simulation from a random start state whose
+       reset is low from time zero kept the start values of the step-clocked
+       valid flags and positions, and the config run stalled with 0 of 122
+       records.
+     - minor
+     - The step condition reads the valid flags themselves (G2), so a flag
+       left at 1 opens the gate and the reset clears it.
+     - ``make stft-start-check`` (config run from a written start state)
+   * - G2
+     - The engine held on a count of pairs in flight. A count that disagrees
+       with the valid flags, from a start state or an upset, stalled the
+       engine until the next core reset (latency, config and workload runs
+       with the count offset by four).
+     - minor
+     - Hold on the OR of the 37 valid flags, which cannot disagree with
+       themselves.
+     - ``make stft-start-check``; workload and latency runs for the enable
+   * - G3
+     - Lane fill stages and the engine's input register are flip-flop to
+       flip-flop paths with no logic between them, and each end now sits
+       behind a different gate, so hold at the fast corner gets tighter (on
+       route9 these paths had 0.12 to 0.21 ns). The flight revision adds
+       20 ps of hold uncertainty on a frozen tree.
+     - minor
+     - Hold repair at the fast corner with the base's hold margin, as before.
+     - sign-off hold at every corner on both revisions
