@@ -34,24 +34,24 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
-
 # Outline
-# The die is ASPECT wide to 1 high; the core sits MARGIN inside it on all
-# sides, so the core height solves (a*H - 2m)(H - 2m) = core area.
-set aspect $::env(ASPECT)
+# The outline stays the one that the frozen RTL gave at the planned
+# starting utilization (die area, the specification's section RTL freeze).
+# A later netlist has to fit into it; the core sits MARGIN inside the die,
+# on the site and row grid.
 set margin $::env(CORE_MARGIN)
-set b [expr {2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-(-$b) + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set core_left [expr {ceil($margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $core_left}]
-set die_height [expr {$core_height + 2 * $core_bottom}]
+set core_width [expr {$die_width - 2 * $core_left}]
+set core_height [expr {$die_height - 2 * $core_bottom}]
 set core_right [expr {$core_left + $core_width}]
 set core_top [expr {$core_bottom + $core_height}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $::env(CORE_UTILIZATION) + 0.01} {
+    error [format "floorplan: starting utilization %.3f over %.2f" $utilization $::env(CORE_UTILIZATION)]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -63,8 +63,8 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, ratio %.3f" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, starting utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height $utilization]
 
 # Macros
 # Every SRAM has its pins on its bottom edge, so N faces them down and FS up.
@@ -125,11 +125,14 @@ for {set ring 0} {$ring < 8} {incr ring} {
 
 # East column: workspaces in facing pairs with their lanes between, and the
 # floor and mask memories below the first pair, pins towards each other
-# across the egress band. Those two stand flush with the east edge, so the
-# way from the lanes down to the egress band joins the spine.
+# across the egress band. Those two stand flush with the column's east
+# edge, so the way from the lanes down to the egress band joins the spine.
+# The column stands EAST_GAP off the core edge, which leaves a channel for
+# the wires that pass round the ends of the macro stack.
 set workspaces [lsort -dictionary [lmap cell [get_cells lanes*.u_lane.*macro] {get_full_name $cell}]]
 set pairs [expr {[llength $workspaces] / 2}]
-set east [expr {$core_right - $workspace_width}]
+set column_right [expr {$core_right - $::env(EAST_GAP)}]
+set east [expr {$column_right - $workspace_width}]
 set spine_width [expr {$east - $macro_gap - ($column2 + $ring_width + $macro_gap)}]
 set free_height [expr {$core_height - [llength $workspaces] * $workspace_height - 2 * $table_height - $macro_gap}]
 set middle_band [snap [expr {$free_height * $::env(EGRESS_SHARE)}] $row_height]
@@ -143,7 +146,7 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     # The floor memory keeps a gap to the workspace above it, since abutting
     # macros short their Metal4 supply pins at the shared edge.
     if {$pair == 0} {
-        set table_east [expr {$core_right - $table_width}]
+        set table_east [expr {$column_right - $table_width}]
         set y [expr {$y - $macro_gap - $table_height}]
         place_macro_at u_detect.*macro $table_east $y R0
         set floor_bottom $y
@@ -184,6 +187,17 @@ foreach row [$block getRows] {
     }
 }
 puts "floorplan: $gap_rows rows removed from the column gap"
+
+# So does the channel east of the column.
+set channel_left [expr {round($column_right * $dbu)}]
+set channel_rows 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] xMin] >= $channel_left} {
+        odb::dbRow_destroy $row
+        incr channel_rows
+    }
+}
+puts "floorplan: $channel_rows rows removed from the east channel"
 
 # Pins
 set spine_left [expr {$column2 + $ring_width + $macro_gap}]

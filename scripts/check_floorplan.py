@@ -113,8 +113,8 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--start-def", required=True, help="DEF of the floorplan with scan flip-flops, before any repair")
     parser.add_argument("--lef", action="append", required=True, help="LEF with cell and macro sizes")
-    parser.add_argument("--utilization", type=float, required=True)
-    parser.add_argument("--aspect", type=float, required=True)
+    parser.add_argument("--utilization", type=float, required=True, help="highest starting utilization")
+    parser.add_argument("--die", type=float, nargs=2, required=True, help="die width and height, um")
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--macro-spacing", type=float, required=True, help="least gap between two macros, um")
     parser.add_argument("--signal-layers", required=True, help="router's signal layers, as LOW-HIGH")
@@ -134,13 +134,14 @@ def main():
     core = start.core
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = area(start, sizes) / core_area
-    check(abs(utilization - args.utilization) <= 0.01,
-          f"starting utilization {utilization:.3f} against {args.utilization:.2f}")
+    check(utilization <= args.utilization + 0.01,
+          f"starting utilization {utilization:.3f}, at most {args.utilization:.2f}")
 
     layout = Layout(args.placed)
     die = layout.die
-    ratio = (die[2] - die[0]) / (die[3] - die[1])
-    check(abs(ratio / args.aspect - 1) <= 0.01, f"outline {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, ratio {ratio:.3f}")
+    width, height = die[2] - die[0], die[3] - die[1]
+    check(abs(width - args.die[0]) < 0.005 and abs(height - args.die[1]) < 0.005,
+          f"outline {width:.2f} x {height:.2f} um, against {args.die[0]:.2f} x {args.die[1]:.2f} um")
 
     # Pin sides
     def side(position):

@@ -97,6 +97,12 @@ modes = ["func"]
 from = ["u_core_reset_sync.stage2", "u_pkt_reset_sync.stage2"]
 reason = "each domain's reset reaches the other only through a synchronizer that asserts and releases on the local clock"
 
+# Power on the workload at the typical corner, the specification's clock
+# power target for the second layout revision
+[[goal]]
+figure = "power_mw"
+max = 80
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
