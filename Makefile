@@ -51,8 +51,9 @@ CORE_CHAINS := 15
 
 # Placement
 PLACE_DENSITY := 0.65
-# Tie cells: pins for one tie cell, and the tile that bounds its net (um)
-TIE_FANOUT := 16
+# Tie cells: pins for one tie cell (the Liberty fanout limit of 8 binds tie
+# outputs too), and the tile that bounds its net (um)
+TIE_FANOUT := 8
 TIE_TILE := 50
 
 # Clock trees
@@ -75,10 +76,11 @@ PIN_VIA_CLEARANCE := 2.0
 ROUTE_SETTINGS := $(SIGNAL_LAYERS) $(PIN_VIA_CLEARANCE)
 
 # ECO on the routed database
-# Sign-off on route3 (run full3) read a net that the router had closed as
-# open in its extraction; it is routed again.
+# Nets to route again in the ECO. Sign-off on route3 (run full3) read a net
+# that the router had closed as open in its extraction, and route9 routed it
+# again; the names belong to one netlist, and the current one needs none.
 ECO_TRUNK_BUFFER := sg13g2_buf_16
-ECO_REROUTE_NETS := _012578_
+ECO_REROUTE_NETS :=
 ECO_SETUP_MARGIN := 0.0
 ECO_CAP_SHARE := 0.04
 ECO_SETTINGS := $(ECO_TRUNK_BUFFER) $(ECO_REROUTE_NETS) $(ECO_SETUP_MARGIN) $(ECO_CAP_SHARE)

@@ -39,8 +39,10 @@ check_placement -verbose
 # at most 8 sinks. The skew bound keeps the builder from trading skew for
 # data slack, which the flight revision could not take back on a frozen tree.
 # sg13g2_buf_2 is left out: on the latest paths each of its stages cost
-# 0.15 to 0.19 ns, also where it drove a buffer 4 um away.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+# 0.15 to 0.19 ns, also where it drove a buffer 4 um away. So is
+# sg13g2_buf_4, whose three stages on the latest path of route12 cost 0.17 to
+# 0.21 ns each.
+clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -max_sink_slew $::env(CTS_SINK_SLEW) \
     -apply_ndr none
 

@@ -1,7 +1,8 @@
 # Shared tie cells
 #
 # Up to here every constant pin has a tie cell of its own, placed by global
-# placement next to its load. Here the loads of each tie kind are collected
+# placement next to its load. Here the loads of each tie kind, but for macro
+# pins, are collected
 # in square tiles of TIE_TILE um, and each tile's loads, taken from west to
 # east, get
 # one tie cell for every TIE_FANOUT of them, placed at their centre. The tile
@@ -15,12 +16,27 @@ proc share_ties {block master_name pin_name fanout tile} {
     set tile_dbu [expr {round($tile * $dbu)}]
 
     # Loads and old ties
+    # A macro pin keeps a tie cell of its own, which repair places at the
+    # pin; repair would split such a pin off a shared tie anyway.
     set old_ties {}
+    set kept 0
     set tiles [dict create]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master_name} continue
-        lappend old_ties $inst
         set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL"} {
+            set to_macro 0
+            foreach load [$net getITerms] {
+                if {[$load getInst] ne $inst && [[[$load getInst] getMaster] isBlock]} {
+                    set to_macro 1
+                }
+            }
+            if {$to_macro && [llength [$net getITerms]] == 2} {
+                incr kept
+                continue
+            }
+        }
+        lappend old_ties $inst
         if {$net eq "NULL"} continue
         foreach load [$net getITerms] {
             if {[$load getInst] eq $inst} continue
@@ -75,7 +91,7 @@ proc share_ties {block master_name pin_name fanout tile} {
             set largest [expr {max($largest, $count)}]
         }
     }
-    puts "tie share: $master_name [llength $old_ties] cells to $made for $loads pins, at most $largest pins each"
+    puts "tie share: $master_name [llength $old_ties] cells to $made for $loads pins, at most $largest pins each; $kept kept at macro pins"
 }
 
 set block [ord::get_db_block]
