@@ -24,6 +24,8 @@ KINDS = [
     ("scan flip-flops", r"^sg13g2_sdf\w+$", None),
     ("other flip-flops", r"^sg13g2_df\w+$", None),
     ("clock tree buffers", BUFFER.pattern, r"^clkbuf_(leaf_)?\d+(_\d+)*(__f)?_(clk_core|clk_pkt|_\d+_)$"),
+    # The routed clock repair gives a sink group a buffer of its own.
+    ("clock tree buffers", BUFFER.pattern, r"^clkbuf_own\d+$"),
     ("port buffers", BUFFER.pattern, r"^(input|output)\d+$"),
     ("scan_en tree", BUFFER.pattern, r"^scan_en_tree_\d+_\d+$"),
     ("scan-out gates", r"^sg13g2_and2_\d+$", r"^scan_out_gate_\d+$"),
@@ -33,7 +35,7 @@ KINDS = [
     ("hold buffers", BUFFER.pattern, r"^hold\d+$"),
     ("synthesized logic", r"^sg13g2_\w+$", "synthesized"),
 ]
-KIND_NAMES = [kind for kind, _, _ in KINDS]
+KIND_NAMES = list(dict.fromkeys(kind for kind, _, _ in KINDS))
 AMBIGUOUS = "flow name used by synthesis"
 COMPILED = [(kind, re.compile(master), name if name in (None, "synthesized") else re.compile(name))
             for kind, master, name in KINDS]
