@@ -425,7 +425,9 @@ take 1.49 mm2 (eight rings of 0.150 mm2, two workspaces of 0.093 mm2, floor
 and mask of 0.049 mm2 each) and the cells with scan 2.92 mm2, so the core is
 3040.32 x 2336.04 um and the die 3060.48 x 2358.72 um (7.22 mm2) with a 10 um
 margin. The plan's estimate of 2.3 mm2 of cells gave 2.89 x 2.22 mm. These
-figures are those of the frozen RTL.
+figures are those of the frozen RTL. The outline is now fixed at that size,
+and a later netlist must fit into it at no more than 62% (the second layout
+revision starts at 60.9%).
 
 ::
 
@@ -451,8 +453,12 @@ channels. The spine holds the engine, detector and excision. The east column
 holds the two workspaces facing each other with the lanes between them, and
 below them the floor and mask memories facing each other across the egress
 band, beside the result port. Floor and mask stand flush with the east
-edge, so the way down from the lanes to the egress band opens onto the
-spine. The floor memory keeps a 20 um gap to the workspace above it, because
+edge of the column, so the way down from the lanes to the egress band opens
+onto the spine. In the second layout revision the column stands 20 um in
+from the core edge, a channel without rows for the wires that pass round
+the ends of the macro stack, where release 1.0's global route crowded
+(run cong9). On the second revision's netlist the channel lowers the
+global-route overflow from 709 to 547 tracks (runs r13z and route13). The floor memory keeps a 20 um gap to the workspace above it, because
 abutting macros short their supply pins.
 
 Across a row, the west strip of 30 um, two ring columns of 784.48 um with a
@@ -608,19 +614,19 @@ every edge however seldom it opens, and route9's 4,678 inferred gates held
   saves 7.9 uW on the share of edges that the gate blocks. Two flip-flops
   pay for their gate at an enable under 0.64; one alone only under 0.29, so
   single bits keep their enable multiplexer.
-* Largest group in synthesis: eight flip-flops. That is what one
-  sg13g2_slgcp_1 drives without a buffer tree behind it; allowed 64,
-  synthesis still split every set at eight (trial synth11a).
-* Larger groups are explicit gates in the RTL, where the tree builder puts
-  the buffers behind the gate: one gate for each 24-bit word of the two
-  sample histories (576 gates for 13,824 flip-flops, which synthesis split
-  into 2,880 gates), beside the step, transform and capture gates that were
-  already there.
+* Largest group: eight flip-flops. That is what one sg13g2_slgcp_1 drives
+  without a buffer tree behind it; allowed 64, synthesis still split every
+  set at eight (trial synth11a). One explicit gate for each 24-bit word of
+  the two sample histories was tried and dropped (trials r11b and r11c).
+  Placement spreads a word's flip-flops over about 370 um, since they sit in
+  the bit slices of the read selects, so the trees below 576 such gates
+  raised the clock wire from 688 to 911 mm, the global-route overflow from
+  721 to 1,538 tracks and the insertion delay from 2.819 to 2.961 ns, for
+  about 6 mW of expected saving.
 
-With these sizes the gates drop from 4,689 to 1,864 (synthesis trial
-synth11c), 2,825 fewer, which saves about 2,825 x 5.6 uW = 15.9 mW of gates
-and of the tree above them, less the buffers that the larger groups need
-below their gates, which switch only when their gate opens.
+With these sizes the gates drop from 4,689 to 3,017 (synthesis trial
+synth11b), 1,672 fewer, which saves about 1,672 x 5.6 uW = 9.4 mW of gates
+and of the tree above them.
 
 Expected saving, from clkpwr9's figures:
 
@@ -629,8 +635,8 @@ part                            mW       from
 =============================== ======== ============================================
 STFT step                       about 12 step enable 1.000 to 0.362
 lane fill and STFT input        about 5  730 flip-flops behind gates
-group sizes and history words   about 16 2,825 fewer gates
-total                           about 33 100.4 mW to about 67 mW on the workload
+group sizes                     about 9  1,672 fewer gates
+total                           about 26 100.4 mW to about 74 mW on the workload
 =============================== ======== ============================================
 
 These are estimates by scaling; the layout's own clock-power record and the
