@@ -159,3 +159,54 @@ gates taken out, the script stopped after loading::
     Error: clock_power.tcl, 45 clock power: 11 pins without activity from .../activity_no_enables.tcl
 
 and openroad exited with status 1.
+
+Second layout revision: clkpwr15
+================================
+
+The same breakdown on route15, the second layout revision with the gating
+plan of the specification's clock power section, with the typical
+extraction, SRAM views and workload activity that the sign-off run record15
+wrote for it (``build/signoff/ief``).
+
+The layout tool was tried first and stopped while reading sign-off's
+activity file, which annotates each pin with a command of OpenROAD's static
+timer that the layout tool does not have (its message is quoted in
+tools/README.rst). OpenROAD therefore stands in for it, as for clkpwr9. At commit 5fb32a3,
+with four threads::
+
+    MACRO_LIBS="build/signoff/ief/power/macro0.lib build/signoff/ief/power/macro1.lib build/signoff/ief/power/macro2.lib" \
+    STAGE_INPUT=build/flow/final.def SPEF=build/signoff/ief/parasitics/typ_1p20V_25C.spef \
+    ACTIVITY=build/signoff/ief/activity/activity.tcl REPORT=$SCRATCH/clkpwr15.txt THREADS=4 \
+        openroad -no_init -no_splash -threads 4 -exit flow/clock_power.tcl
+
+with PLATFORM_DIR, SRAM_DIR and MACROS as for clkpwr9. Every pin was
+annotated, and the switching agrees with 0.5 C V2 f to within 0.01%.
+
+======================================== ========= =========
+part (mW)                                clkpwr9   clkpwr15
+======================================== ========= =========
+tree above the gates                     20.188    15.773
+tree below the gates                     6.931     4.367
+clock gates and their wires              13.766    8.865
+flip-flop clock pins                     35.299    20.133
+SRAM clock pins                          0.009     0.009
+clock power                              76.192    49.147
+tree and gate cells (sign-off's clock)   44.718    31.144
+flip-flop internal power on clock edges  31.470    17.999
+flip-flops behind a gate                 26,907    27,753
+clock gates                              4,689     3,014
+tree buffers                             6,814     4,685
+mean enable by registers                 0.157     0.073
+clock wire capacitance (pF)              88.5      91.7
+======================================== ========= =========
+
+The clock power falls by 27.0 mW, which the plan put at about 26 mW. The
+flip-flops' clock pins give 15.2 mW of it, mostly the step gate's registers
+(enable 1.000 to 0.362) and the lane fill stages, the gates 4.9 mW and the
+tree above them 4.4 mW, since 1,675 fewer gates and 846 fewer ungated
+flip-flops load it. The tree below the gates falls by 2.6 mW, most of it
+behind the step gate. The clock wire grew by 3.2 pF: the tree's buffers are
+now sg13g2_buf_8 and sg13g2_buf_16 only, and the east column moved in by
+20 um.
+
+The flight revision's breakdown was not run in this round.
