@@ -29,7 +29,7 @@ set_memory_limit 8192
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits $::env(GATE_MIN_BITS) -max_bits $::env(GATE_MAX_BITS)
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits $::env(GATE_MAX_BITS)
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
