@@ -20,11 +20,10 @@ MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHP
 # The layout repeats only at the same thread count; route9 was built at six
 THREADS ?= 6
 
-# Synthesis: the fewest and the most flip-flops that one inferred clock
-# gate may clock (the clock power section of the specification)
-GATE_MIN_BITS := 2
+# Synthesis: the most flip-flops that one inferred clock gate may clock
+# (the clock power section of the specification)
 GATE_MAX_BITS := 8
-SYNTH_SETTINGS := $(MACROS) $(GATE_MIN_BITS) $(GATE_MAX_BITS)
+SYNTH_SETTINGS := $(MACROS) $(GATE_MAX_BITS)
 
 # Floorplan
 # The outline of release 1.0, which the frozen RTL gave at 62% starting
@@ -90,7 +89,7 @@ LATENCY_LIMIT := 3.0
 SKEW_LIMIT := 0.6
 HOLD_SHARE_LIMIT := 2.0
 
-export PLATFORM_DIR SRAM_DIR MACROS GATE_MIN_BITS GATE_MAX_BITS THREADS FLOW_DIR CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT CORE_MARGIN \
+export PLATFORM_DIR SRAM_DIR MACROS GATE_MAX_BITS THREADS FLOW_DIR CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT CORE_MARGIN \
 	WEST_STRIP MACRO_GAP COLUMN_GAP EAST_GAP BACK_GAP HALO EGRESS_SHARE SIGNAL_LAYERS CORE_CHAINS PLACE_DENSITY \
 	TIE_FANOUT TIE_TILE CTS_MAX_SKEW CTS_SINK_SLEW SLEW_MARGIN CAP_MARGIN SETUP_MARGIN HOLD_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS \
 	ECO_TRUNK_BUFFER ECO_REROUTE_NETS PIN_VIA_CLEARANCE ECO_SETUP_MARGIN ECO_CAP_SHARE
