@@ -339,34 +339,35 @@ bit costs several cells. The detector is about 11,800 against 6,000, because
 its frame buffer was not in the estimate. The history's two 288-way read
 selects per macro channel take about 25,000 AND-OR cells on their own.
 
-The routed base layout holds 182,440 standard cells without fill, 46% more
-than the 124,818 of synthesis (run cells9, route9):
+The routed base layout of release 1.0 held 182,440 standard cells without
+fill, 46% more than the 124,818 of synthesis (run cells9, route9). The
+second layout revision (route15) holds 155,034 from 123,056 (run cells15):
 
-================================ ======= ===========================
-kind                             cells   added by
-================================ ======= ===========================
-synthesized logic                81,372  synthesis
-scan flip-flops                  29,685  synthesis, swapped for scan
-clock gates                      4,689   synthesis
-tie cells                        30,004  detailed placement
-timing repair buffers and logic  21,218  placement, repair
-clock tree buffers               6,814   clock tree
-design-rule repair buffers       4,593   repair
-scan_en tree and scan-out gates  2,863   scan stitch
-hold buffers                     1,069   repair
-port buffers                     124     detailed placement
-antenna diodes                   9       detailed routing
-total                            182,440
-================================ ======= ===========================
+================================ ======= ======= ===========================
+kind                             route9  route15 added by
+================================ ======= ======= ===========================
+synthesized logic                81,372  80,975  synthesis
+scan flip-flops                  29,685  29,685  synthesis, swapped for scan
+clock gates                      4,689   3,014   synthesis
+tie cells                        30,004  6,600   detailed placement
+timing repair buffers and logic  21,218  21,327  placement, repair
+clock tree buffers               6,814   4,685   clock tree
+design-rule repair buffers       4,593   4,563   repair
+scan_en tree and scan-out gates  2,863   2,659   scan stitch
+hold buffers                     1,069   1,392   repair
+port buffers                     124     132     detailed placement
+antenna diodes                   9       2       detailed routing
+total                            182,440 155,034
+================================ ======= ======= ===========================
 
-About half of the growth is tie cells, because the flow gives every
-constant pin its own tie cell (most of them hold the reset pins of
-registers without a reset), where synthesis leaves one of each. Most of
-the rest is buffering. The flow took out 8,261 of synthesis's buffers and
-inverters, most of them in timing-driven placement, and put in 24,932
-timing and design-rule buffers of its own. The clock trees, the scan_en
-tree and hold repair add 10,730 more.
-The flight revision adds 847 hold and design-rule buffers to these
+In release 1.0 the flow gave every constant pin its own tie cell (most of
+them hold the reset pins of registers without a reset), which was about
+half of the growth. The second revision shares a tie cell among up to eight
+nearby pins, the library's fanout limit, and keeps one for each tied SRAM
+pin, which the layout's repair places at the pin. Most of the rest is
+buffering. The flow takes out synthesis's buffers in timing-driven
+placement and puts in timing and design-rule buffers of its own.
+The flight revision of release 1.0 added 847 hold and design-rule buffers
 (183,287 cells, run fcells9).
 
 RTL freeze
@@ -490,12 +491,16 @@ most 0.45 ns (limit 0.6 ns). The margin is kept for the flight revision, which
 raises the hold uncertainty on a frozen tree. clk_pkt has its own small tree
 at the east edge.
 
-About 4,700 integrated clock gates sit between the tree and the registers.
-Each is placed at the centroid of the registers that it clocks before the
-tree is built, so that the tree below a gate starts among its registers and
-not at the gate's enable logic. On the layout of run route7 that gives an
-insertion delay of 2.671 ns, 71 ps over the target and 329 ps under the
-limit, and a skew of 0.366 ns.
+About 3,000 integrated clock gates sit between the tree and the registers
+(2,962 in the second layout revision, 4,689 in release 1.0). Each is placed at the centroid of the registers
+that it clocks before the tree is built, so that the tree below a gate
+starts among its registers and not at the gate's enable logic. The tree is
+built of sg13g2_buf_8 and sg13g2_buf_16 only, since the smaller buffers cost
+0.15 to 0.21 ns a stage on the latest paths. On route15 the insertion
+delay is 2.781 ns, 181 ps over the target and 219 ps under the limit, and
+the skew 0.414 ns (route9: 2.855 and 0.326 ns). The latest sinks are the
+ring ports' capture registers: their gate's 64 registers lie in two groups
+about 250 um apart, which adds about 0.8 ns below the gate.
 
 Power grid
 ----------
@@ -579,8 +584,8 @@ lane fill data stages, both lanes   646    load only with the stage's valid, so 
                                            them; the fill's valid is 1 on 0.078 of the cycles
 STFT input register                 84     loads only with ``in_valid`` (0.254 of the cycles);
                                            nothing reads it without ``held_valid``
-sets of two to eight bits           118    gated by synthesis from two bits up (below), beside
-                                           the sets of three and more that it gated before
+sets of one and two bits            about  no gate: synthesis gates sets of three and more
+                                    110    (below)
 egress FIFO entries                 512    no gate: the write enable is the arbitration's accept
                                            of the same cycle, which synthesis finds late
                                            (SEQ-011, 562 bits with a late or untimed enable)
@@ -609,11 +614,16 @@ How many registers one gate may clock. Every gate's CLK pin toggles on
 every edge however seldom it opens, and route9's 4,678 inferred gates held
 3 to 5 flip-flops each, split from 817 enable sets.
 
-* Smallest group: two flip-flops. A gate costs about 5.6 uW (2.94 uW of its
-  own and 2.7 uW as a sink of the tree above), and each flip-flop behind it
-  saves 7.9 uW on the share of edges that the gate blocks. Two flip-flops
-  pay for their gate at an enable under 0.64; one alone only under 0.29, so
-  single bits keep their enable multiplexer.
+* Smallest group: three flip-flops, synthesis's own choice. A gate costs
+  about 5.6 uW (2.94 uW of its own and 2.7 uW as a sink of the tree
+  above), and each flip-flop behind it saves 7.9 uW on the share of edges
+  that the gate blocks. Two flip-flops would pay for their gate at an
+  enable under 0.64, one alone only under 0.29. Gating from two bits up was
+  built (route15), but the equivalence check could not relate the
+  netlist's registers to the RTL's within 2,400 s, where the same RTL with
+  the smallest group left to synthesis was proved in under a minute. The
+  two-bit sets would have saved about 0.6 mW, so they keep their enable
+  multiplexers.
 * Largest group: eight flip-flops. That is what one sg13g2_slgcp_1 drives
   without a buffer tree behind it; allowed 64, synthesis still split every
   set at eight (trial synth11a). One explicit gate for each 24-bit word of
@@ -624,8 +634,8 @@ every edge however seldom it opens, and route9's 4,678 inferred gates held
   721 to 1,538 tracks and the insertion delay from 2.819 to 2.961 ns, for
   about 6 mW of expected saving.
 
-With these sizes the gates drop from 4,689 to 3,017 (synthesis trial
-synth11b), 1,672 fewer, which saves about 1,672 x 5.6 uW = 9.4 mW of gates
+With these sizes the gates drop from 4,689 to 2,962 (synthesis of
+route16), 1,727 fewer, which saves about 1,727 x 5.6 uW = 9.7 mW of gates
 and of the tree above them.
 
 Expected saving, from clkpwr9's figures:
@@ -635,8 +645,8 @@ part                            mW       from
 =============================== ======== ============================================
 STFT step                       about 12 step enable 1.000 to 0.362
 lane fill and STFT input        about 5  730 flip-flops behind gates
-group sizes                     about 9  1,672 fewer gates
-total                           about 26 100.4 mW to about 74 mW on the workload
+group sizes                     about 10 1,727 fewer gates
+total                           about 27 100.4 mW to about 73 mW on the workload
 =============================== ======== ============================================
 
 These are estimates by scaling; the layout's own clock-power record and the
