@@ -168,7 +168,7 @@ $(FLOW_BUILD)/5_scan_stitch.odb: $(FLOW_BUILD)/5_scan_stitch.sha256
 	$(call layout_stage,$(FLOW_DIR)/scan_stitch.tcl)
 
 $(FLOW_BUILD)/6_detail_place.sha256: $(FLOW_BUILD)/5_scan_stitch.odb FORCE
-	$(call content_stamp,$< $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/tie_share.tcl $(FLOW_DIR)/load.tcl $(SDC_LAYOUT_FILES),$(TIE_FANOUT) $(TIE_TILE))
+	$(call content_stamp,$< $(FLOW_DIR)/detail_place.tcl $(FLOW_DIR)/tie_share.tcl $(FLOW_DIR)/capture_place.tcl $(FLOW_DIR)/load.tcl $(SDC_LAYOUT_FILES),$(TIE_FANOUT) $(TIE_TILE))
 $(FLOW_BUILD)/6_detail_place.odb: STAGE_INPUT = $(FLOW_BUILD)/5_scan_stitch.odb
 $(FLOW_BUILD)/6_detail_place.odb: $(FLOW_BUILD)/6_detail_place.sha256
 	$(call layout_stage,$(FLOW_DIR)/detail_place.tcl)

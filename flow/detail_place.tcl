@@ -7,6 +7,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 source $::env(FLOW_DIR)/tie_share.tcl
+source $::env(FLOW_DIR)/capture_place.tcl
 
 # Ports
 # The scan inputs meet their first flip-flop only after the stitch, so the
