@@ -911,6 +911,246 @@ The records below the table give the cause and the fix.
      - 0 / 0
      - 182,440 / 183,287
      - 3.389 / 3.396
+   * - gate1
+     - a285591 working tree, simulator
+     - ten bench runs with a probe: step enable 0.362, input valid 0.254, fill valid 0.078
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - synth11a
+     - working tree after a285591
+     - synthesis, gate groups 2 to 64: still split at 8, 3,017 gates
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 122,721
+     - \-
+   * - synth11c
+     - working tree, history word gates
+     - synthesis, 1,864 gates (576 word gates)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 122,582
+     - \-
+   * - synth11b
+     - 0d7ba97 with the count-based step
+     - synthesis, gate groups 2 to 8: 3,017 gates
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 122,709
+     - \-
+   * - r11
+     - synth11c, no east channel
+     - global route
+     - +0.12 flow
+     - 0.00 flow
+     - +0.10 flow
+     - 1,961 tracks
+     - \-
+     - \-
+     - \-
+   * - r11b
+     - synth11c, east channel 20 um
+     - global route
+     - +0.16 flow
+     - 0.00 flow
+     - +0.10 flow
+     - 1,538 tracks
+     - \-
+     - \-
+     - \-
+   * - r11c
+     - synth11b, east channel 20 um
+     - global route; insertion 2.819 ns at CTS
+     - +0.28 flow
+     - \-
+     - +0.10 flow
+     - 721 tracks
+     - \-
+     - \-
+     - \-
+   * - bench12
+     - 0d7ba97 RTL with b4bd401's engine
+     - sign-off --only lock, design, bench, coverage, mutants: all pass, the same seven survivors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - synth15
+     - b4bd401
+     - synthesis, gate groups 2 to 8: 3,014 gates
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 123,056
+     - \-
+   * - route12
+     - 9dcbacb, reroute net emptied
+     - final; clock report fails, insertion delay 3.071 ns
+     - +0.14 flow
+     - 0.00 flow
+     - +0.08 flow
+     - 465 tracks
+     - 0
+     - \-
+     - \-
+   * - tim12
+     - route12 layout
+     - sign-off --only slack, electrical: both pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route13
+     - c970453 cts change, 16 pins a tie
+     - final; insertion delay 2.958 ns
+     - +0.03 flow
+     - 0.00 flow
+     - +0.10 flow
+     - 547 tracks
+     - 0
+     - \-
+     - \-
+   * - r13z
+     - synth15, no east channel
+     - global route
+     - \-
+     - \-
+     - \-
+     - 709 tracks
+     - \-
+     - \-
+     - \-
+   * - pwr13
+     - route13 layout
+     - sign-off --only power: 73.50 mW
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route14
+     - 8 pins a tie, macro pins shared
+     - tie share; repair added 1,876 ties (6,600); not routed further
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route15
+     - c970453 (5fb32a3)
+     - final; insertion delay 2.781 ns, skew 0.414 ns
+     - +0.11 flow
+     - 0.00 flow
+     - +0.11 flow
+     - 435 tracks
+     - 0
+     - 155,034 without fill
+     - 3.163
+   * - record15
+     - 5fb32a3, route15
+     - make signoff --record: SIGNOFF PASS ief (29), power 73.27 mW; the flight half was stopped when route15 was dropped
+     - +0.087 (sign-off)
+     - \-
+     - +0.084 (sign-off)
+     - \-
+     - 0
+     - 155,034
+     - 3.163
+   * - clkpwr15
+     - route15, record15's inputs
+     - clock power 49.1 mW (clkpwr9: 76.2 mW)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - cells15
+     - route15
+     - cell kinds: 155,034, 6,600 tie cells
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 155,034
+     - \-
+   * - ci16
+     - 5fb32a3, clean clone
+     - CI: 9 of 10 steps; equivalence of the RTL job ran out at 600 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - eqv15
+     - route15, budget 2,400 s
+     - equivalence, RTL job: no register relation found (inconclusive)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - eqx_max
+     - b4bd401 RTL, -max_bits 8 only
+     - equivalence, RTL job: EQUIVALENT in 53 s (eqx, no option: 42 s)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route16
+     - a7dec41 (synthesis without -min_bits)
+     - final; insertion delay 2.833 ns, skew 0.376 ns
+     - +0.01 flow
+     - 0.00 flow
+     - +0.07 flow
+     - 551 tracks
+     - 0
+     - 158,502 without fill
+     - 3.189
+   * - tim16
+     - route16 layout
+     - sign-off --only slack: fails, -0.031 ns on ring port 6's read into captured[5] through a design-rule buffer
+     - -0.031 (sign-off)
+     - \-
+     - +0.042 (sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
@@ -919,7 +1159,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9), ``release.rst`` (rel2, rel1, ci15). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9, clkpwr15), ``release.rst`` (rel2, rel1, ci15), ``gating.rst`` (gate1, synth11a to synth11c, synth15, r11 to r11c, r13z, bench12, route12 to route16, tim12, pwr13, record15, cells15, eqv15, eqx, eqx_max, tim16, ci16). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit e13bc01 (ci15) in 14 minutes,

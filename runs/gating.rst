@@ -123,14 +123,14 @@ Tie cells
 and gives each tile one tie cell for every TIE_FANOUT loads, at their
 centre. Three settings were tried:
 
-======== ================================ =========== ============= ===========
+======== ================================ =========== ============ ==========
 run      setting                          after share added by     final tie
-                                                      repair        cells
-======== ================================ =========== ============= ===========
-route13  16 pins, macro pins shared       2,918       3,682         6,600
-route14  8 pins, macro pins shared        4,724       1,876         6,600
-route15  8 pins, macro pins on their own  4,440       0             6,600
-======== ================================ =========== ============= ===========
+                                                      repair       cells
+======== ================================ =========== ============ ==========
+route13  16 pins, macro pins shared       2,918       3,682        6,600
+route14  8 pins, macro pins shared        4,724       1,876        6,600
+route15  8 pins, macro pins on their own  4,440       0            6,600
+======== ================================ =========== ============ ==========
 
 The layout's repair (RSZ-9912, "Tie cells held too many pins or too much
 wire") holds tie nets to the Liberty fanout limit of 8, which the library
@@ -218,3 +218,114 @@ It printed PASS with 155,034 cells (route9: 182,440), by kind in the
 specification's sizing section. Before 563150b the script stopped on five
 buffers of the routed clock repair (``clkbuf_own*``) that no rule named, as
 it should.
+
+Whole sign-off of route15: record15
+-----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` at commit 5fb32a3.
+The base half passed all project checks (reset X-checks with 0 unknowns,
+the engine start-state check, the scan flush through 16 chains) and
+ended::
+
+    SIGNOFF PASS ief: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with power 73.27 mW (goal at most 80), setup +0.087 ns, hold +0.084 ns,
+IR drop 0.093%, lines 97.6% and branches 95.9%. The five worst paths in
+its reports, from ``scripts/worst_paths.py`` on
+``timing/func/slow_1p08V_125C/setup.rpt`` and
+``timing/func/fast_1p32V_m40C/hold.rpt``:
+
+========================= ========================== ========== =====
+setup, slow corner        end                        slack (ns) depth
+========================= ========================== ========== =====
+u_ring_port_4.u_ram.macro u_ring_port_4.captured[50] +0.087     0
+u_ring_port_4.u_ram.macro u_ring_port_4.captured[57] +0.104     0
+u_ring_port_4.u_ram.macro u_ring_port_4.captured[55] +0.104     0
+u_ring_port_4.u_ram.macro u_ring_port_4.captured[58] +0.107     0
+u_ring_port_4.u_ram.macro u_ring_port_4.captured[44] +0.115     2
+========================= ========================== ========== =====
+
+================================== ========================= ========== =====
+hold, fast corner                  end                       slack (ns) depth
+================================== ========================= ========== =====
+u_ring_bus_a.ring_read_address[2]  u_ring_port_3.u_ram.macro +0.084     3
+u_ring_bus_a.ring_write_data[20]   u_ring_port_0.u_ram.macro +0.089     4
+u_ring_bus_a.ring_write_address[3] u_ring_port_3.u_ram.macro +0.091     4
+u_ring_bus_a.ring_write_data[45]   u_ring_port_3.u_ram.macro +0.092     4
+u_ring_bus_a.ring_read_address[7]  u_ring_port_3.u_ram.macro +0.093     3
+================================== ========================= ========== =====
+
+Setup is limited by the ring SRAMs' read data, which leaves the macro 6.8
+ns after its clock at the slow corner and goes straight into the capture
+register; hold by the SRAMs' input hold times on the ring bus registers'
+fast paths. The script failed on a report whose slack line had been
+edited away, as it should.
+
+The flight half built the ECO (472 of 155,034 cells, 0.30%), passed the
+flight clock gate, the count, the equivalence with the base netlist, the
+frozen macros and grid and the scan flush, and passed sign-off's slack,
+electrical, corners, clocks and sdc checks. It was stopped during its DRC
+when route15 was given up for the equivalence below.
+
+Equivalence: ci16, eqv15, eqx, eqx_max
+--------------------------------------
+
+CI on a clean clone of 5fb32a3 (ci16) passed nine steps and failed at the
+equivalence of the RTL with the synthesized netlist: the search for a
+relation between the registers ran out of its 600 s, and with 2,400 s
+(eqv15) it ran out again. The same RTL synthesized with the smallest group
+left to synthesis was proved EQUIVALENT in 42 s without a largest group
+(eqx) and in 53 s with ``-max_bits 8`` (eqx_max), so the smallest group
+went back to synthesis's own (a7dec41). tools/README.rst holds the details.
+route15 and record15 are therefore not the second revision's final
+layout.
+
+route16 and tim16
+-----------------
+
+route16 is the layout of a7dec41 (2,962 clock gates): insertion delay 2.833
+ns, skew 0.376 ns, hold buffers 0.40%, global-route overflow 551 tracks,
+no router marker, flow slack +0.01 ns setup and +0.07 ns hold. Sign-off's
+slack check (tim16) failed::
+
+    figures: period_ns=7.692 setup_slack_ns=-0.030997 hold_slack_ns=0.041811
+
+on ring port 6's read of bit 5. The capture register sat 158 um from its
+A_DOUT pin, so the net carried an antenna diode and a design-rule buffer
+(``max_cap116181``), and the ECO's repair, which read the same -0.03 ns,
+could not mend it. The timing budget asks for the ring read register
+beside its macro, which placement does not enforce.
+
+Ring read registers beside their pins: r17, tim17
+-------------------------------------------------
+
+``flow/capture_place.tcl`` moves each of the 512 ring read registers
+(``u_ring_port_N.captured[k]``) to just outside the halo in front of its
+A_DOUT pin before detailed placement, which legalizes them. On route16's
+netlist the farthest had been 629 um from its pin::
+
+    capture place: 512 ring read registers moved beside their pins, the farthest by 629.2 um
+
+r17 (at ba96314, the layout that route17 rebuilds in the project's build
+folder): insertion delay 2.887 ns, skew 0.401 ns, hold buffers 0.39%,
+global-route overflow 434 tracks on 295 edges, no router marker, flow
+slack +0.03 ns setup and +0.09 ns hold. Sign-off's slack check (tim17)
+passed, 39 of 39 items::
+
+    figures: period_ns=7.692 setup_slack_ns=0.010766 hold_slack_ns=0.069037
+
+=============================== ===================================== ========== =====
+setup, slow corner (tim17)      end                                   slack (ns) depth
+=============================== ===================================== ========== =====
+lanes[0].u_lane.back_sf[1]      lanes[0].u_lane.fft.mac.high_reg[25]  +0.011     33
+u_ring_port_4.u_ram.macro       u_ring_port_4.captured[1]             +0.020     0
+u_detect.context_channel[0][0]  u_detect.running_power[3][20]         +0.030     30
+u_ring_port_4.u_ram.macro       u_ring_port_4.captured[2]             +0.032     0
+u_detect.context_channel[0][0]  u_detect.running_power[7][20]         +0.037     30
+=============================== ===================================== ========== =====
+
+The ring reads now have no buffer on their nets and lead with no logic into
+the register; what limits them is the SRAM's 6.8 ns read and the clock
+skew between the macro's pin and the capture group. The lanes' transform
+multiply-accumulate (33 cells deep) and the detector's running power (30)
+are the logic paths that limit setup. The margin is thin: 11 ps.
