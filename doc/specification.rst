@@ -341,30 +341,32 @@ selects per macro channel take about 25,000 AND-OR cells on their own.
 
 The routed base layout of release 1.0 held 182,440 standard cells without
 fill, 46% more than the 124,818 of synthesis (run cells9, route9). The
-second layout revision (route15) holds 155,034 from 123,056 (run cells15):
+second layout revision (route17) holds 157,535 from 123,076 (run cells17):
 
 ================================ ======= ======= ===========================
-kind                             route9  route15 added by
+kind                             route9  route17 added by
 ================================ ======= ======= ===========================
-synthesized logic                81,372  80,975  synthesis
+synthesized logic                81,372  81,490  synthesis
 scan flip-flops                  29,685  29,685  synthesis, swapped for scan
-clock gates                      4,689   3,014   synthesis
+clock gates                      4,689   2,962   synthesis
 tie cells                        30,004  6,600   detailed placement
-timing repair buffers and logic  21,218  21,327  placement, repair
-clock tree buffers               6,814   4,685   clock tree
-design-rule repair buffers       4,593   4,563   repair
-scan_en tree and scan-out gates  2,863   2,659   scan stitch
-hold buffers                     1,069   1,392   repair
-port buffers                     124     132     detailed placement
-antenna diodes                   9       2       detailed routing
-total                            182,440 155,034
+timing repair buffers and logic  21,218  20,706  placement, repair
+clock tree buffers               6,814   4,611   clock tree
+design-rule repair buffers       4,593   7,388   repair
+scan_en tree and scan-out gates  2,863   2,629   scan stitch
+hold buffers                     1,069   1,326   repair
+port buffers                     124     130     detailed placement
+antenna diodes                   9       8       detailed routing
+total                            182,440 157,535
 ================================ ======= ======= ===========================
 
 In release 1.0 the flow gave every constant pin its own tie cell (most of
 them hold the reset pins of registers without a reset), which was about
 half of the growth. The second revision shares a tie cell among up to eight
 nearby pins, the library's fanout limit, and keeps one for each tied SRAM
-pin, which the layout's repair places at the pin. Most of the rest is
+pin, which the layout's repair places at the pin. It also places the 512
+ring read registers in front of their SRAM's read data pins, as the timing
+budget asks (run tim16 had one 158 um away, 31 ps short). Most of the rest is
 buffering. The flow takes out synthesis's buffers in timing-driven
 placement and puts in timing and design-rule buffers of its own.
 The flight revision of release 1.0 added 847 hold and design-rule buffers
@@ -496,9 +498,9 @@ About 3,000 integrated clock gates sit between the tree and the registers
 that it clocks before the tree is built, so that the tree below a gate
 starts among its registers and not at the gate's enable logic. The tree is
 built of sg13g2_buf_8 and sg13g2_buf_16 only, since the smaller buffers cost
-0.15 to 0.21 ns a stage on the latest paths. On route15 the insertion
-delay is 2.781 ns, 181 ps over the target and 219 ps under the limit, and
-the skew 0.414 ns (route9: 2.855 and 0.326 ns). The latest sinks are the
+0.15 to 0.21 ns a stage on the latest paths. On route17 the insertion
+delay is 2.887 ns, 287 ps over the target and 113 ps under the limit, and
+the skew 0.401 ns (route9: 2.855 and 0.326 ns). The latest sinks are the
 ring ports' capture registers: their gate's 64 registers lie in two groups
 about 250 um apart, which adds about 0.8 ns below the gate.
 
@@ -652,6 +654,12 @@ total                           about 27 100.4 mW to about 73 mW on the workload
 These are estimates by scaling; the layout's own clock-power record and the
 sign-off power figure decide. The target is at most 80 mW on the workload
 for both revisions.
+
+On the second layout revision (route17) the clock power is 49.0 mW, 27.1
+mW under release 1.0's, on both revisions (runs clkpwr17 and fclkpwr17):
+tree above the gates 15.3 mW, tree below them 4.3 mW, gates 8.7 mW and
+flip-flop clock pins 20.7 mW. Sign-off reads 72.96 mW on the base (record17)
+and 73.06 mW on the flight revision (fpwr17).
 
 Flight revision
 ---------------

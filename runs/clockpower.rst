@@ -209,4 +209,36 @@ behind the step gate. The clock wire grew by 3.2 pF: the tree's buffers are
 now sg13g2_buf_8 and sg13g2_buf_16 only, and the east column moved in by
 20 um.
 
-The flight revision's breakdown was not run in this round.
+Final second revision: clkpwr17 and fclkpwr17
+==============================================
+
+route15 was given up for the equivalence check (runs/gating.rst), so the
+breakdown was run again on route17 with record17's inputs
+(``build/signoff/ief``), and on its flight ECO with the inputs of the
+flight power run fpwr17 (``signoff run signoff/ief_flight.toml --only power
+-D layout=build/flight -D base=build/flow``, power 73.06 mW, which passed),
+both with OpenROAD at four threads and the same environment as above, at
+commit ba96314.
+
+======================================== ========= ========= =========
+part (mW)                                clkpwr9   clkpwr17  fclkpwr17
+======================================== ========= ========= =========
+tree above the gates                     20.188    15.309    15.309
+tree below the gates                     6.931     4.320     4.320
+clock gates and their wires              13.766    8.713     8.713
+flip-flop clock pins                     35.299    20.695    20.695
+SRAM clock pins                          0.009     0.009     0.009
+clock power                              76.192    49.046    49.046
+tree and gate cells (sign-off's clock)   44.718    30.541    30.541
+flip-flop internal power on clock edges  31.470    18.500    18.500
+flip-flops behind a gate                 26,907    27,643    27,643
+clock gates                              4,689     2,962     2,962
+tree buffers                             6,814     4,611     4,611
+mean enable by registers                 0.157     0.074     0.074
+clock wire capacitance (pF)              88.5      91.7      91.8
+======================================== ========= ========= =========
+
+The flight ECO leaves the clock tree as it is, so both revisions have the
+same clock power to the microwatt; its 1,664 added cells are on data nets.
+Against release 1.0 the clock power falls by 27.1 mW, against the plan's
+estimate of about 27 mW.

@@ -329,3 +329,55 @@ the register; what limits them is the SRAM's 6.8 ns read and the clock
 skew between the macro's pin and the capture group. The lanes' transform
 multiply-accumulate (33 cells deep) and the detector's running power (30)
 are the logic paths that limit setup. The margin is thin: 11 ps.
+
+route17: record17, flight17, fchk17, fpwr17, ci18
+--------------------------------------------------
+
+route17 is r17 rebuilt in the project's build folder at commit ba96314,
+byte for byte (DEF sha256 187cb4e8...). CI on a clean clone of the same
+commit (ci18) passed 11 of 11 steps in 12 min 27 s, the equivalence of the
+RTL with the synthesized and the final netlist included, and rebuilt the
+same DEF and GDS. ``make signoff-base SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=6`` (record17) passed its project checks and ended::
+
+    SIGNOFF PASS ief: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    figures: ... power_mw=72.964 period_ns=7.692 setup_slack_ns=0.010766 hold_slack_ns=0.069037 ...
+
+with IR drop 0.099%, 0 DRC markers, LVS 12 of 12, 0 of 158,287 nets open,
+and the mutants as before. Its five worst paths:
+
+============================== ==================================== ========== =====
+setup, slow corner             end                                  slack (ns) depth
+============================== ==================================== ========== =====
+lanes[0].u_lane.back_sf[1]     lanes[0].u_lane.fft.mac.high_reg[25] +0.011     33
+u_ring_port_4.u_ram.macro      u_ring_port_4.captured[1]            +0.020     0
+u_detect.context_channel[0][0] u_detect.running_power[3][20]        +0.030     30
+u_ring_port_4.u_ram.macro      u_ring_port_4.captured[2]            +0.032     0
+u_detect.context_channel[0][0] u_detect.running_power[7][20]        +0.037     30
+============================== ==================================== ========== =====
+
+================================ =========================== ========== =====
+hold, fast corner                end                         slack (ns) depth
+================================ =========================== ========== =====
+u_ring_bus_a.ring_write_data[30] u_ring_port_3.u_ram.macro   +0.069     3
+u_detect.store_index[0]          u_detect.floor_memory.macro +0.086     3
+u_ring_bus_a.ring_write_data[58] u_ring_port_3.u_ram.macro   +0.086     3
+u_ring_bus_a.ring_write_data[62] u_ring_port_3.u_ram.macro   +0.089     6
+u_ring_bus_a.ring_write_data[49] u_ring_port_3.u_ram.macro   +0.090     2
+================================ =========================== ========== =====
+
+Setup is limited by logic depth on the lanes' transform and the
+detector's running power, and by the ring SRAMs' read time; hold by the
+SRAMs' input hold times behind the ring bus and detector registers.
+
+The flight ECO on route17 (flight17, four threads) added 1,664 cells and
+resized one (1,665 of 157,535, 1.06%). The flight clock report gave an
+insertion delay of 2.887 ns, skew 0.402 ns and 0.51% hold buffers. The
+count, the equivalence with the base netlist (EQUIVALENT), the frozen
+macros and grid, and the scan flush through 16 chains passed. Sign-off on
+it with ``FLIGHT_CHECKS`` set to the eighteen checks lock, design, size,
+equiv, structure, placement, macros, grid, antenna, frozen, parasitics,
+corners, slack, electrical, clocks, sdc, constrained and exceptions
+(fchk17) passed all eighteen, with setup +0.020 ns, hold +0.069 ns and the
+worst slew 0.673 ns against 0.75 ns. Its power alone (fpwr17) read 73.06
+mW and passed. The flight revision's whole run was started after record17.

@@ -1,19 +1,19 @@
 name,figure,value
 ief,bench_cycles_per_1k_samples,11000
 ief,bench_result_latency_cycles,6312
-ief,cell_area_um2,3.38877e+06
+ief,cell_area_um2,3.17855e+06
 ief,core_area_um2,7.10231e+06
 ief,die_area_um2,7.21882e+06
 ief,excepted_endpoints,5506
 ief,exceptions,23
-ief,hold_slack_ns,0.039517
+ief,hold_slack_ns,0.069037
 ief,max_delays_ns,7.692
 ief,period_ns,7.692
-ief,power_mw,100.388
-ief,setup_slack_ns,0.19541
-ief,synth_cells,124818
-ief,timed_endpoints,133880
-ief,wire_length_um,9.78326e+06
+ief,power_mw,72.9641
+ief,setup_slack_ns,0.010766
+ief,synth_cells,123076
+ief,timed_endpoints,130426
+ief,wire_length_um,9.91801e+06
 ief_flight,bench_cycles_per_1k_samples,11000
 ief_flight,bench_result_latency_cycles,6312
 ief_flight,cell_area_um2,3.39579e+06
