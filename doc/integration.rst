@@ -7,6 +7,12 @@ level, which holds four of them, one per beam. The die is 3060.48 x
 with the same outline, pins, macros, supply grid and clock tree, so the top
 level can take either one without a change to its floorplan.
 
+These notes are those of release 1.0 (commit 1310728). The second layout
+revision (route17) keeps the outline, pin sides and layers and the supply
+grid, but its macros in the east column stand 20 um further in and its
+clock tree, arrivals and port slacks are new; its views and notes have not
+been made yet, so a top level should take release 1.0.
+
 ========== ================================ ======================================= =======================
 revision   layout                           limits                                  sign-off
 ========== ================================ ======================================= =======================
