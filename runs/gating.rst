@@ -380,4 +380,13 @@ equiv, structure, placement, macros, grid, antenna, frozen, parasitics,
 corners, slack, electrical, clocks, sdc, constrained and exceptions
 (fchk17) passed all eighteen, with setup +0.020 ns, hold +0.069 ns and the
 worst slew 0.673 ns against 0.75 ns. Its power alone (fpwr17) read 73.06
-mW and passed. The flight revision's whole run was started after record17.
+mW and passed. The flight revision's whole run with ``--record``
+(frecord17, ``make signoff-flight SIGNOFF_ARGS=--record SIGNOFF_JOBS=8``
+after record17, on the same layouts) passed its project checks again and
+ended::
+
+    SIGNOFF PASS ief_flight: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with power 73.06 mW, setup +0.020 ns, hold +0.069 ns, IR drop 0.099%, 0
+DRC markers, LVS 12 of 12, no open net and the mutants as before; its
+figures are in runs/signoff.csv.

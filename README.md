@@ -15,10 +15,9 @@ slew and hold limits).
 Release 1.0 (route9 and its flight ECO) is the released design. This
 checkout holds the second layout revision (route17 and its flight ECO),
 which cuts the workload power from 100.4 to 72.96 mW by clock gating and
-shares the tie cells. Its base signs off at the locked limits, but it
-misses the tie-cell target of the round, its flight revision has not had a
-whole sign-off run yet, and it is not released (section Second layout
-revision).
+shares the tie cells. Both its revisions sign off at the locked limits,
+but it misses the tie-cell target of the round, so it is not released
+(section Second layout revision).
 
 ![Placed layout](doc/layout.png)
 
@@ -68,9 +67,12 @@ SIGNOFF_ARGS=--record` at commit ba96314, route17) ended:
 
 and its figures are in runs/signoff.csv. The flight ECO on route17
 disturbs 1,665 of 157,535 cells (1.06%) and passes the project's flight
-checks and sign-off's 18 timing, structure and frozen-layout checks (fchk17); its whole sign-off run,
-with DRC, LVS, routing, power, IR drop, gate-level simulation and mutants,
-has not been made.
+checks, and its whole sign-off run frecord17 (`make signoff-flight
+SIGNOFF_ARGS=--record`, after record17) ended:
+
+    SIGNOFF PASS ief_flight: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with its figures in runs/signoff.csv.
 
 The tie-cell target of at most 3,000 is missed: 6,600 tie cells remain,
 because the library's fanout limit of 8, which the layout's repair
@@ -90,11 +92,11 @@ its flight ECO (flight17).
 
 | target | limit (base / flight) | 1.0 base | 1.0 flight | 2nd base | 2nd flight |
 |---|---|---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | PASS, release run | PASS, release run | PASS (record17) | not run |
-| power, workload at 130 MHz, typical corner | at most 80 mW (goal of the second revision) | 100.39 mW | 100.41 mW | 72.96 mW | 73.06 mW (fpwr17) |
+| whole sign-off run | SIGNOFF PASS | PASS, release run | PASS, release run | PASS (record17) | PASS (frecord17) |
+| power, workload at 130 MHz, typical corner | at most 80 mW (goal of the second revision) | 100.39 mW | 100.41 mW | 72.96 mW | 73.06 mW (frecord17) |
 | clock power with the flip-flops' clock pins | \- | 76.2 mW (clkpwr9) | \- | 49.0 mW (clkpwr17) | 49.0 mW (fclkpwr17) |
-| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.195 ns | +0.205 ns | +0.011 ns | +0.020 ns (fchk17) |
-| hold, all corners | 0 ns, with 40 / 60 ps uncertainty | +0.040 ns | +0.078 ns | +0.069 ns | +0.069 ns (fchk17) |
+| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.195 ns | +0.205 ns | +0.011 ns | +0.020 ns |
+| hold, all corners | 0 ns, with 40 / 60 ps uncertainty | +0.040 ns | +0.078 ns | +0.069 ns | +0.069 ns |
 | maximum transition | 1.0 / 0.75 ns | 0.982 ns | 0.683 ns | 0.876 ns | 0.673 ns (fchk17) |
 | clk_core insertion delay | 3.0 ns (specification target 2.6 ns) | 2.855 ns | 2.855 ns | 2.887 ns | 2.887 ns |
 | clk_core skew, all sinks with macros | 0.6 ns | 0.326 ns | 0.329 ns | 0.401 ns | 0.402 ns |
@@ -104,17 +106,17 @@ its flight ECO (flight17).
 | cells, final without fill | \- | 182,440 | 183,287 | 157,535 | 159,199 |
 | cells disturbed by the flight ECO | at most 3% of the base's | \- | 848 (0.46%) | \- | 1,665 (1.06%) |
 | die area (goal) | at most 7,219,000 um2 | 7,218,815 um2 | the same | 7,218,815 um2 | the same |
-| static IR drop | 3% per rail | 0.057% | 0.057% | 0.099% (1.192 mV) | not run |
-| DRC (kit's main rules) and LVS | no marker, clean | 0, 12 of 12 | 0, 12 of 12 | 0, 12 of 12 | not run |
-| routing | no open, short or rule violation | none | none | none (0 of 158,287 nets open) | not run |
+| static IR drop | 3% per rail | 0.057% | 0.057% | 0.099% (1.192 mV) | 0.099% (1.188 mV) |
+| DRC (kit's main rules) and LVS | no marker, clean | 0, 12 of 12 | 0, 12 of 12 | 0, 12 of 12 | 0, 12 of 12 |
+| routing | no open, short or rule violation | none | none | none (0 of 158,287 nets open) | none |
 | global-route overflow before detailed routing | \- | 448 tracks | \- | 434 tracks | \- |
 | throughput, result latency | 20,000 cycles per 1,000 samples, 8,192 cycles | 11,000, 6,312 | the same | 11,000, 6,312 | the same RTL |
 | line and branch coverage | 90% each | 97.6%, 95.9% | the same | 97.6%, 95.9% | the same RTL |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | the same | 28 of 30, 15 of 20 | not run |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | the same | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
 
 The release 1.0 figures are from rel2, full11, flight12, clkpwr9, cells9
 and the clock gates of rel2; the second revision's from record17,
-fchk17, clkpwr17, cells17 and the clock reports of route17 and flight17.
+frecord17, fchk17, clkpwr17, cells17 and the clock reports of route17 and flight17.
 
 ## Building and testing
 
@@ -185,8 +187,8 @@ Closed:
 - tie cells shared by place (`flow/tie_share.tcl`): 30,004 to 6,600;
 - the second revision's flight ECO (flight17): 1,665 cells (1.06%),
   equivalent to the base netlist, macros and grid frozen, clock report and
-  scan flush passing, and sign-off's timing, structure and frozen checks
-  (fchk17) and power (fpwr17, 73.06 mW) passing;
+  scan flush passing, and signed off by the whole run frecord17 with
+  `--record` (SIGNOFF PASS ief_flight: 30 passed; not applicable: rebuilt, levels, faults, record);
 - `make signoff` for both revisions from one checkout, failing on either
   revision's failure and on a failing clock report unless
   `signoff/pending` lists it;
@@ -207,9 +209,6 @@ Open:
   `signoff/pending` with its cause (section Second layout revision); so
   the second revision is not released, and release 1.0 stays the released
   design;
-- the second revision's flight ECO has had no whole sign-off run with DRC,
-  LVS, routing, IR drop, gate-level simulation and mutants; it did not fit
-  in the session after route16's setup miss;
 - the second revision's setup margin is 11 ps (record17), on the lanes'
   transform multiply-accumulate, the ring reads and the detector's running
   power (runs/gating.rst);
