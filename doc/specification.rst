@@ -590,7 +590,8 @@ sets of one and two bits            about  no gate: synthesis gates sets of thre
                                     110    (below)
 egress FIFO entries                 512    no gate: the write enable is the arbitration's accept
                                            of the same cycle, which synthesis finds late
-                                           (SEQ-011, 562 bits with a late or untimed enable)
+                                           (its report counts 562 bits with a late or untimed
+                                           enable)
 excise hit counts and blank flags   320    no gate: each counter or flag has an enable of its own
                                            of one to three bits that differ by bit
 ring and history read data          224    no gate: they load on every read from the SRAM and the

@@ -1122,7 +1122,7 @@ The records below the table give the cause and the fix.
      - \-
      - \-
    * - eqx_max
-     - b4bd401 RTL, -max_bits 8 only
+     - b4bd401 RTL, largest group 8 only
      - equivalence, RTL job: EQUIVALENT in 53 s (eqx, no option: 42 s)
      - \-
      - \-
@@ -1132,7 +1132,7 @@ The records below the table give the cause and the fix.
      - \-
      - \-
    * - route16
-     - a7dec41 (synthesis without -min_bits)
+     - a7dec41 (smallest group left to synthesis)
      - final; insertion delay 2.833 ns, skew 0.376 ns
      - +0.01 flow
      - 0.00 flow

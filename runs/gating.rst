@@ -44,7 +44,7 @@ synth15  2 to 8, final RTL (b4bd401)     3,014  8       1,932        123,056
 ======== =============================== ====== ======= ============ =======
 
 Allowed 64 registers behind a gate, synthesis still split every set at
-eight, with and without free trees, so GATE_MAX_BITS is 8. synth11b still
+eight, so GATE_MAX_BITS is 8. synth11b still
 had the count-based step (six more flip-flops); it is the netlist of r11c.
 synth15 is the netlist of r13z and route12 to route15: 3,003 inferred gates
 (51 of 2 bits, 42 of 3 to 5, 2,910 of 6 to 8) and the 11 of the RTL, with
@@ -132,8 +132,7 @@ route14  8 pins, macro pins shared        4,724       1,876        6,600
 route15  8 pins, macro pins on their own  4,440       0            6,600
 ======== ================================ =========== ============ ==========
 
-The layout's repair (RSZ-9912, "Tie cells held too many pins or too much
-wire") holds tie nets to the Liberty fanout limit of 8, which the library
+The layout's repair holds tie nets to the Liberty fanout limit of 8, which the library
 sets as a default for every output, and gives every tied SRAM pin a tie
 cell of its own, placed at the pin. Of route14's 1,876 added ties, the
 single-load nets went to the SRAMs' test inputs (A_BIST_ADDR, A_BIST_BM and
@@ -149,7 +148,6 @@ On route13's placement::
 
     tie share: sg13g2_tielo 1617 cells to 114 for 1617 pins, at most 16 pins each
     tie share: sg13g2_tiehi 28387 cells to 2804 for 28387 pins, at most 16 pins each
-    [INFO RSZ-9912] Tie cells held too many pins or too much wire: added 3682, ...
 
 On route15's::
 
@@ -275,7 +273,7 @@ equivalence of the RTL with the synthesized netlist: the search for a
 relation between the registers ran out of its 600 s, and with 2,400 s
 (eqv15) it ran out again. The same RTL synthesized with the smallest group
 left to synthesis was proved EQUIVALENT in 42 s without a largest group
-(eqx) and in 53 s with ``-max_bits 8`` (eqx_max), so the smallest group
+(eqx) and in 53 s with only the largest group of 8 (eqx_max), so the smallest group
 went back to synthesis's own (a7dec41). tools/README.rst holds the details.
 route15 and record15 are therefore not the second revision's final
 layout.
