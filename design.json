@@ -49,7 +49,8 @@
       "+test=reset_core",
       "+test=reset_pkt",
       "+test=reset_both",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=detector"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3,9 +3,10 @@
 source constraints/func.sdc
 
 # Test pins
-# Synthesis and the layout repair read only this mode, so the scan and
-# reset-bypass paths get repaired only if scan_en, test_mode and the scan
-# inputs are left free here. Sign-off holds them in each mode.
+# The layout repair reads only this mode, so the scan and reset-bypass paths
+# get repaired only if scan_en, test_mode and the scan inputs are left free
+# here. Synthesis reads func.sdc instead and times the reset and test inputs
+# in its own script. Sign-off holds them in each mode.
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_case_analysis [get_ports scan_in*]
 

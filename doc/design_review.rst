@@ -55,9 +55,10 @@ flow's runs recorded under runs/.
        running frame power of zero blanked the first frame; the first window's
        look-back read slots never written.
      - serious
-     - The floor is swept to full scale, falls fast and rises slowly; blanking
-       waits for the first frame to seed the running power; frames from before
-       the last reset or restart never count; no kept energy gives metric 0.
+     - The floor is swept to full scale, the first frame sets it and no bin
+       is hit in a channel's first four frames; blanking waits for the first
+       frame to seed the running power; frames from before the last reset or
+       restart never count; no kept energy gives metric 0.
      - startup run; gate-level runs from random start states
    * - R6
      - rst_core_n falling 0.2 ns before a clk_pkt edge during a transfer

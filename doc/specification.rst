@@ -136,13 +136,35 @@ For each forward frame b of channel c, bin by bin::
 
     p[k]   = F[k].re^2 + F[k].im^2                         (32 bits)
     q[k]   = min(65535, p[k] >> 10)
-    hit[k] = 4 * q[k] > hit_ratio * floor[c][k]
-    floor[c][k] = floor - ((floor - q) >> 1)     when q < floor   (falls fast)
-                  floor + ((q - floor) >> 5)     otherwise        (rises slowly)
+    hit[k] = a >= 4  and  4 * q[k] > hit_ratio * floor[c][k]
+    step   = ceil(|q[k] - floor[c][k]| / 2^s)
+    floor[c][k] = floor + step     when q >= floor
+                  floor - step     otherwise
 
-The hit uses the floor from before the update. Every floor is 65535 after
-the core reset, so nothing is hit until the floor has fallen to the noise,
-after about 16 frames. The hit flags go to the mask memory in slot b mod 16.
+Here a is the number of frames of channel c detected since the core reset,
+counted up to 16 and kept over restarts, and s is the bit length of a
+(0 for the first frame, then 1, 2, 2, 3, 3, 3, 3, 4 for eight frames and 5
+from the sixteenth frame on). The hit uses the floor from before the update.
+The hit flags go to the mask memory in slot b mod 16.
+
+The floor is a running mean of the bin power. The first frame after the
+core reset sets it, the next frames average into it with a weight that
+falls to 1/32 by frame 16, and from then on it follows a change of level
+with a time constant of about 32 frames. No bin is hit in a channel's first
+four frames, while its floor rests on fewer than four frames. The step is
+rounded up, so that a floor always moves toward a bin power that differs
+from it. Rounded down, a floor near zero would never rise to noise of a few
+LSB (a channel that starts silent, for example).
+
+We use the mean and not a low quantile because of what the hit ratio is
+compared with. The power of a noise bin is exponentially distributed, so at
+the reset hit ratio of 7.75 (31) a settled floor puts a noise bin above the
+threshold in about 0.04% of frames. A chirp at SF8 sweeps a quarter of the
+band in one frame, so it lies in a given bin for two or three frames out of
+eight, and raises that bin's mean to about a quarter of its power there. At
+hit ratios above about 5 the chirp itself is then not hit, and two hit
+frames (the reset notch_count) are reached by interference that stays in a
+bin for two frames or more, such as a hopper.
 
 The frame power is E = sum of q[k] over the 64 bins (22 bits). Each channel
 keeps a running frame power R (22 bits) and a seeded flag. Frame 0 of a
@@ -165,8 +187,10 @@ again at 0.
 
 Two consequences are worth knowing. A strong tone that appears suddenly
 lifts the frame power and is blanked for a few frames before its bin is
-notched. A tone present from the reset on becomes its bin's floor and is
-never hit, since the floor follows whatever is always there.
+notched. The floor under the tone then rises toward its power, and at the
+reset hit ratio the tone stops being hit after about five frames, so a tone
+that stays longer than that becomes its bin's floor and is no longer
+notched. A tone present from the reset on is never hit.
 
 Excision
 ~~~~~~~~
@@ -227,11 +251,22 @@ the largest P among the other bins, again the lowest k on a tie. Then::
 
 where input is the sum of x.re^2 + x.im^2 over the window's input samples,
 taken by the ingress as the difference of its running power sum (32 bits,
-modulo 2^32) after the last sample and before the first. A clean chirp of
-any amplitude gives a metric near 32768 (1.0, within about 1% above amplitude
-100, where the truncating shifts matter less), and noise about 32768/N,
-whatever was cut. The fraction saturates at zero where a notch adds energy, which a
-bin cut under a strong tone on the window's edge can do.
+modulo 2^32) after the last sample and before the first. The fraction
+saturates at zero where a notch adds energy, which a bin cut under a strong
+tone on the window's edge can do.
+
+With excision off, a clean chirp gives a metric near 32768 (1.0), within
+about 5% above amplitude 100 and about 1% above 500, where the truncating
+shifts matter less. A noise-only window gives about 32768 (ln N + 0.6)/N,
+about 4,000 at SF5 and 800 at SF8, since the peak is the largest of N bins.
+Because the metric is divided by the kept energy, cutting interference does
+not lower it, while cutting part of the chirp does. At the reset settings,
+once the floors have settled (from the sixth symbol after the core reset
+on), a clean chirp of amplitude 1000 keeps its bin with a metric of at least
+0.9 and at most 10% excised, at every SF and at two and four lanes. A chirp
+of amplitude 50 in noise of 100 per part is found wherever excision off
+finds it, and noise alone of 100 per part loses at most 10% of its energy
+(model check and detector run).
 
 Scheduling and hold-off
 -----------------------
@@ -701,6 +736,11 @@ reset_pkt   result-side reset alone in mid-traffic
 reset_both  both resets together at the minimum length, at each phase of a FIFO transfer
 test_mode   each reset in functional mode and with test_mode at 1, which bypasses the reset
             synchronizers and must bring each port back two cycles sooner
+detector    clean chirps, chirps in noise and noise alone at the reset settings, every SF; besides
+            the model's records, lane 0's records from the sixth symbol on are held to bounds that
+            come from the stimulus alone: a clean chirp's peak is its symbol's bin with a metric of
+            at least 29,491 and at most 25 excised, a chirp in noise is found wherever excision off
+            finds it, and noise alone has at most 25 excised
 =========== ======================================================================================
 
 Units

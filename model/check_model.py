@@ -90,12 +90,54 @@ def test_detector():
     coefficients = [(0, 0)] * 64
     coefficients[5] = (3200, 0)
     coefficients[9] = (32767, 32767)
+    coefficients[12] = (320, 0)
     floors = [100] * 64
-    q, hits, new_floors, energy = detect(coefficients, floors, 16)
-    check(q[5] == 10000 and q[9] == 65535 and q[0] == 0, "bin power")
-    check(hits[5] and hits[9] and not hits[0], "hit flags")
-    check(new_floors[0] == 50 and new_floors[5] == 100 + (9900 >> 5), "floor update")
-    check(energy == 75535, "frame power")
+    q, hits, new_floors, energy = detect(coefficients, floors, 16, 16)
+    check(q[5] == 10000 and q[9] == 65535 and q[0] == 0 and q[12] == 100, "bin power")
+    check(hits[5] and hits[9] and not hits[0] and not hits[12], "hit flags")
+    check(new_floors[0] == 96 and new_floors[5] == 100 + 310 and new_floors[12] == 100,
+          "floor update, rounded up")
+    check(energy == 75635, "frame power")
+
+    # The first frame sets the floor, and no bin is hit before the fourth
+    _, hits, new_floors, _ = detect(coefficients, [FLOOR_FULL] * 64, 16, 0)
+    check(new_floors == q and not any(hits), "first frame")
+    _, hits, _, _ = detect(coefficients, floors, 16, 3)
+    check(not any(hits), "no hit in the first four frames")
+    _, _, new_floors, _ = detect(coefficients, floors, 16, 1)
+    check(new_floors[0] == 50 and new_floors[5] == 5050, "second frame takes half the gap")
+
+
+def stream(lanes, sf, amplitude, sigma, seed, **fields):
+    """Lane 0 results of one channel from the sixth symbol on, with the symbols sent."""
+    rng = random.Random(seed)
+    n_points = 1 << sf
+    model = Model(lanes)
+    model.push(config_word(0, sf=sf - 5, **fields))
+    symbols = []
+    for _ in range(max(12, 1024 // n_points)):
+        symbol = rng.randrange(n_points)
+        symbols.append(symbol)
+        for re, im in chirp(n_points, symbol, amplitude):
+            model.push(sample_word(0, max(-2048, min(2047, re + round(rng.gauss(0, sigma)))),
+                                   max(-2048, min(2047, im + round(rng.gauss(0, sigma))))))
+    return [(r, symbols[r["window"]]) for r in model.results if r["lane"] == 0 and r["window"] >= 5]
+
+
+def test_reset_settings():
+    # Clean chirps keep their bin and metric, chirps in noise are found as
+    # often as with excision off, and noise alone keeps most of its energy
+    for lanes in (2, 4):
+        for sf in (5, 6, 7, 8):
+            for result, symbol in stream(lanes, sf, 1000, 0, sf):
+                check(result["peak_bin"] == symbol and result["metric"] >= 29491 and result["excised"] <= 25,
+                      "LANES=%d SF%d clean chirp: %s" % (lanes, sf, result))
+            found = [sum(r["peak_bin"] == symbol for r, symbol in stream(lanes, sf, 50, 100, 10 + sf, mode=mode))
+                     for mode in (3, 0)]
+            check(found[0] >= found[1], "LANES=%d SF%d chirp in noise found %d times, %d with excision off"
+                  % (lanes, sf, found[0], found[1]))
+            excised = [r["excised"] for r, _ in stream(lanes, sf, 0, 100, 20 + sf)]
+            check(max(excised) <= 25, "LANES=%d SF%d noise alone excised up to %d" % (lanes, sf, max(excised)))
 
 
 def test_clean_chirp():
@@ -143,9 +185,11 @@ def test_restart():
     check(model.channels[3].floors == floors and floors != [FLOOR_FULL] * 64,
           "floors kept over the restart")
 
+    check(model.channels[3].floor_frames == 2, "floor age kept over the restart")
+
     model.reset_core()
-    check(model.channels[3].floors == [FLOOR_FULL] * 64 and model.segment == 1,
-          "core reset clears the floors")
+    check(model.channels[3].floors == [FLOOR_FULL] * 64 and model.channels[3].floor_frames == 0
+          and model.segment == 1, "core reset clears the floors")
 
 
 def test_blank_recovers():
@@ -199,7 +243,7 @@ def test_committed_cases():
 
 def main():
     tests = [test_tables, test_round_trip, test_forward_against_dft,
-             test_symbol_transform_against_dft, test_detector, test_clean_chirp,
+             test_symbol_transform_against_dft, test_detector, test_reset_settings, test_clean_chirp,
              test_zero_input, test_restart, test_blank_recovers, test_committed_cases]
     for test in tests:
         before = len(failures)

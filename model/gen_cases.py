@@ -40,13 +40,15 @@ class Signal:
         self.re[t] += re
         self.im[t] += im
 
-    def chirps(self, rng, sf, amplitude, start=0, stop=None):
+    def chirps(self, rng, sf, amplitude, start=0, stop=None, symbols=None):
         n_points = 1 << sf
         symbol = 0
         for t in self.span(start, stop):
             n = (t - start) % n_points
             if n == 0:
                 symbol = rng.randrange(n_points)
+                if symbols is not None:
+                    symbols.append(symbol)
             phase = math.pi * (n * n + 2 * symbol * n) / n_points
             self.add(t, amplitude * math.cos(phase), amplitude * math.sin(phase))
         return self
@@ -90,13 +92,21 @@ class Run:
         self.samples = 0
         self.sf = [0] * CHANNELS
         self.position = [0] * CHANNELS
+        self.windows = {}
+        self.limits = {}
 
     def op(self, op, gap=0, data=0):
         self.stimulus.append((op, gap, data))
 
     def word(self, word, gap=0):
         self.op(OP_DATA, gap, word)
-        self.expected.extend(self.model.push(word))
+        first = len(self.model.results)
+        records = self.model.push(word)
+        results = iter(self.model.results[first:])
+        for record in records:
+            if not record[2] >> 63:
+                self.windows[len(self.expected)] = next(results)
+            self.expected.append(record)
 
     def sample(self, channel, value, gap=0):
         self.word(sample_word(channel, *value), gap)
@@ -158,6 +168,23 @@ class Run:
             for segment, epoch, record in self.expected:
                 f.write("%020x\n" % ((segment << 76) | (epoch << 64) | record))
             f.write("f" * 20 + "\n")
+        if self.limits:
+            with open(os.path.join(folder, "limits.hex"), "w") as f:
+                f.write(HEADER)
+                for index in range(len(self.expected)):
+                    f.write("%010x\n" % self.limits.get(index, 0))
+
+    def limit(self, result, peak_bin=None, metric=None, excised=None):
+        """Bounds that the testbench holds a result record to, besides the model's exact value."""
+        index = next(i for i, r in self.windows.items() if r is result)
+        line = 0
+        if peak_bin is not None:
+            line |= (1 << 39) | (peak_bin << 24)
+        if metric is not None:
+            line |= (1 << 38) | (metric << 8)
+        if excised is not None:
+            line |= (1 << 37) | excised
+        self.limits[index] = line
 
 
 # Runs
@@ -310,12 +337,72 @@ def excision(run):
     assert [r for r in run.results(channel=4, lane=1, window=9) if r["excised"] > 0]
 
     # Tone that starts with a restart at SF8. It is hit in all eight frames of
-    # lane 0's first window and in most of the twelve that lane 1's counts.
-    run.configure(4, sf=3, mode=1, notch_count=5, lookback=4, tag=0x88)
+    # lane 0's first window and in most of the twelve that lane 1's counts,
+    # because at hit ratio 2.0 the floor under it takes over 20 frames to
+    # reach half its power.
+    run.configure(4, sf=3, mode=1, hit_ratio=8, notch_count=5, lookback=4, tag=0x88)
     signal = channel_signal(run.rng, 48 + 11 * HOP, 3, sigma=60).tone(35, 400)
     for value in signal.samples():
         run.sample(4, value)
     assert all(run.model.channels[4].frames[b].hits[35] for b in range(8))
+
+
+def detector(run):
+    """Clean chirps, chirps in noise and noise alone at the reset settings, every SF."""
+    # Bounds from the sixth symbol on, when the floors have settled
+    settled = 5
+    clean_metric = 29491
+    excised_limit = 25
+    length = 8 * 256
+    streams = {}
+    symbols = {}
+    for channel in range(CHANNELS):
+        sf = channel % 4
+        run.configure(channel, sf=sf, tag=0x90 + channel)
+        symbols[channel] = []
+        if channel < 4:
+            signal = Signal(length).chirps(run.rng, sf + 5, 1000, symbols=symbols[channel])
+        else:
+            signal = Signal(length).chirps(run.rng, sf + 5, 50, symbols=symbols[channel])
+            signal.noise(run.rng, 100)
+        streams[channel] = signal.samples()
+    run.interleave(streams)
+
+    # The same chirps in noise with excision off find the symbol where the
+    # reset settings must find it too
+    found_off = {}
+    for channel in range(4, CHANNELS):
+        model = Model(run.model.lanes)
+        model.push(config_word(0, sf=channel % 4, mode=0))
+        for re, im in streams[channel]:
+            model.push(sample_word(0, re, im))
+        found_off[channel] = {r["window"] for r in model.results
+                              if r["lane"] == 0 and r["peak_bin"] == symbols[channel][r["window"]]}
+
+    for result in list(run.windows.values()):
+        channel = result["channel"]
+        if result["lane"] != 0 or result["window"] < settled:
+            continue
+        symbol = symbols[channel][result["window"]]
+        if channel < 4:
+            run.limit(result, peak_bin=symbol, metric=clean_metric, excised=excised_limit)
+        elif result["window"] in found_off[channel]:
+            run.limit(result, peak_bin=symbol)
+
+    # Noise alone on settled floors
+    for channel in range(4, CHANNELS):
+        run.configure(channel, sf=channel % 4, tag=0x98 + channel)
+    first = len(run.model.results)
+    run.interleave({channel: Signal(640).noise(run.rng, 100).samples() for channel in range(4, CHANNELS)})
+    for result in run.model.results[first:]:
+        run.limit(result, excised=excised_limit)
+
+    # The reference model must meet the bounds
+    for index, line in run.limits.items():
+        result = run.windows[index]
+        assert not line >> 39 & 1 or result["peak_bin"] == line >> 24 & 0xFF, result
+        assert not line >> 38 & 1 or result["metric"] >= line >> 8 & 0xFFFF, result
+        assert not line >> 37 & 1 or result["excised"] <= line & 0xFF, result
 
 
 def startup(run):
@@ -414,7 +501,8 @@ def test_mode(run):
     traffic(96)
 
 
-RUNS = [workload, latency, config, excision, startup, stall, reset_core, reset_pkt, reset_both, test_mode]
+RUNS = [workload, latency, config, excision, startup, stall, reset_core, reset_pkt, reset_both, test_mode,
+        detector]
 
 
 def main():

@@ -12,7 +12,7 @@ FLOOR_FULL = 65535
 RESET_SETTINGS = {
     "sf": 0,
     "mode": 3,
-    "hit_ratio": 16,
+    "hit_ratio": 31,
     "blank_ratio": 16,
     "notch_count": 2,
     "lookback": 2,
@@ -103,16 +103,31 @@ def inverse(masked):
 
 # Detector
 
-def detect(coefficients, floors, hit_ratio):
+FLOOR_SETTLED = 4
+FLOOR_FRAMES_MAX = 16
+
+
+def floor_shift(frames):
+    """Step of the floor update after this many frames of the channel: 1/1, 1/2, 1/4 ... 1/32."""
+    return min(frames, FLOOR_FRAMES_MAX).bit_length()
+
+
+def ceil_shift(gap, shift):
+    return (gap + (1 << shift) - 1) >> shift
+
+
+def detect(coefficients, floors, hit_ratio, frames):
     q = [min(FLOOR_FULL, (re * re + im * im) >> 10) for re, im in coefficients]
-    hits = [int(4 * q[k] > hit_ratio * floors[k]) for k in range(FRAME)]
+    settled = frames >= FLOOR_SETTLED
+    hits = [int(settled and 4 * q[k] > hit_ratio * floors[k]) for k in range(FRAME)]
+    shift = floor_shift(frames)
     new_floors = []
     for k in range(FRAME):
         floor = floors[k]
         if q[k] < floor:
-            new_floors.append(floor - ((floor - q[k]) >> 1))
+            new_floors.append(floor - ceil_shift(floor - q[k], shift))
         else:
-            new_floors.append(floor + ((q[k] - floor) >> 5))
+            new_floors.append(floor + ceil_shift(q[k] - floor, shift))
     return q, hits, new_floors, sum(q)
 
 
@@ -247,6 +262,7 @@ class Channel:
     def __init__(self, lanes):
         self.lanes = lanes
         self.floors = [FLOOR_FULL] * FRAME
+        self.floor_frames = 0
         self.settings = dict(RESET_SETTINGS)
         self.epoch = 0
         self.restart()
@@ -316,7 +332,8 @@ class Model:
         x = [channel.sample(HOP * b - 16 + n) for n in range(FRAME)]
         coefficients = forward(x)
         _, hits, channel.floors, energy = detect(coefficients, channel.floors,
-                                                 settings["hit_ratio"])
+                                                 settings["hit_ratio"], channel.floor_frames)
+        channel.floor_frames = min(channel.floor_frames + 1, FLOOR_FRAMES_MAX)
         blank, channel.running, channel.seeded = frame_power(
             energy, channel.running, channel.seeded, settings["blank_ratio"])
         channel.frames[b] = Frame(coefficients, hits, blank, self.word_index)

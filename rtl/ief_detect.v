@@ -4,9 +4,11 @@
 // delivers them, so that a second frame can arrive while the floors of the
 // first are being updated. The queue drains through a read-modify-write of the
 // floor memory, one word of two bins at a time, which gives each bin's hit flag
-// against its old floor. At the end of a frame the hit flags leave in two
-// halves, and the frame power sets the blank flag and the running power of the
-// channel.
+// against its old floor. Each floor moves toward its bin power by a step that
+// shrinks from the whole gap to 1/32 of it over a channel's first 16 frames,
+// so it averages the bin power. At the end of a frame the hit flags leave in
+// two halves, and the frame power sets the blank flag and the running power of
+// the channel.
 
 module ief_detect (
     input  wire        clk,
@@ -198,6 +200,19 @@ module ief_detect (
         .rdata (floor_data)
     );
 
+    // Floor age: frames of the channel since the core reset, up to 16
+
+    reg  [4:0] floor_frames [0:7];
+
+    wire [4:0] head_frames  = floor_frames[head_channel];
+    wire       head_settled = (head_frames >= 5'd4);
+    wire [2:0] head_shift   = head_frames[4] ? 3'd5
+                            : head_frames[3] ? 3'd4
+                            : head_frames[2] ? 3'd3
+                            : head_frames[1] ? 3'd2
+                            : head_frames[0] ? 3'd1
+                            : 3'd0;
+
     // Read-modify-write pipeline
 
     reg         fetch_valid;
@@ -247,21 +262,33 @@ module ief_detect (
             store_last       <= update_last;
             store_index      <= update_index;
             store_power      <= update_power;
-            store_floor      <= {next_floor(update_floor[31:16], update_power[31:16]),
-                                 next_floor(update_floor[15:0], update_power[15:0])};
+            store_floor      <= {next_floor(update_floor[31:16], update_power[31:16], head_shift),
+                                 next_floor(update_floor[15:0], update_power[15:0], head_shift)};
             store_limit_low  <= head_hit_ratio * update_floor[15:0];
             store_limit_high <= head_hit_ratio * update_floor[31:16];
         end
     end
 
+    // The step is rounded up, so that a floor always moves toward a bin power
+    // that differs from it. Rounded down, a floor near zero would stay there
+    // under noise of a few LSB.
     function [15:0] next_floor;
         input [15:0] floor;
         input [15:0] power;
+        input [2:0]  shift;
+        reg   [15:0] gap;
+        reg   [15:0] step;
+        reg   [15:0] rest;
         begin
+            gap = (power < floor) ? floor - power : power - floor;
+            step = gap >> shift;
+            rest = gap & ~(16'hFFFF << shift);
+            if (rest != 16'd0)
+                step = step + 16'd1;
             if (power < floor)
-                next_floor = floor - ((floor - power) >> 1);
+                next_floor = floor - step;
             else
-                next_floor = floor + ((power - floor) >> 5);
+                next_floor = floor + step;
         end
     endfunction
 
@@ -271,8 +298,8 @@ module ief_detect (
 
     always @(posedge clk) begin
         if (store_valid) begin
-            hits[{1'b0, store_index}] <= {3'd0, store_power[15:0], 2'b00} > store_limit_low;
-            hits[{1'b1, store_index}] <= {3'd0, store_power[31:16], 2'b00} > store_limit_high;
+            hits[{1'b0, store_index}] <= head_settled && ({3'd0, store_power[15:0], 2'b00} > store_limit_low);
+            hits[{1'b1, store_index}] <= head_settled && ({3'd0, store_power[31:16], 2'b00} > store_limit_high);
         end
     end
 
@@ -326,6 +353,20 @@ module ief_detect (
             for (i = 0; i < 8; i = i + 1) begin
                 if (frame_end && head_channel == i[2:0])
                     seeded[i] <= 1'b1;
+            end
+        end
+    end
+
+    // Floor age count
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (i = 0; i < 8; i = i + 1)
+                floor_frames[i] <= 5'd0;
+        end else begin
+            for (i = 0; i < 8; i = i + 1) begin
+                if (frame_end && head_channel == i[2:0] && !floor_frames[i][4])
+                    floor_frames[i] <= floor_frames[i] + 5'd1;
             end
         end
     end

@@ -295,7 +295,7 @@ module ief_ingress #(
             for (c = 0; c < 8; c = c + 1) begin
                 sf[c] <= 2'd0;
                 mode[c] <= 2'd3;
-                hit_ratio[c] <= 5'd16;
+                hit_ratio[c] <= 5'd31;
                 blank_ratio[c] <= 5'd16;
                 notch_count[c] <= 3'd2;
                 lookback[c] <= 3'd2;

@@ -81,6 +81,9 @@ module ief_tb;
   // Vectors
   logic [47:0] stimulus [STIMULUS_DEPTH];
   logic [79:0] expected [EXPECTED_DEPTH];
+  // Optional bounds on result records, one line per expected line
+  logic [39:0] limits [EXPECTED_DEPTH];
+  bit has_limits = 1'b0;
   int stimulus_count = 0;
   int total_samples = 0;
   longint budget_cycles = 0;
@@ -278,6 +281,14 @@ module ief_tb;
     $fclose(file);
     $readmemh({folder, "stim.hex"}, stimulus);
     $readmemh({folder, "expect.hex"}, expected);
+    foreach (limits[i])
+      limits[i] = '0;
+    file = $fopen({folder, "limits.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({folder, "limits.hex"}, limits);
+      has_limits = 1'b1;
+    end
 
     // Stimulus
     stimulus_count = -1;
@@ -485,6 +496,21 @@ module ief_tb;
     end
   endfunction
 
+  // Bounds that hold whatever the model gives: the symbol's bin, the least
+  // metric and the most excised
+  function automatic void check_limits(int index, logic [63:0] record);
+    logic [39:0] bound;
+    if (!has_limits || record[63])
+      return;
+    bound = limits[index];
+    if (bound[39] && record[55:48] != bound[31:24])
+      report_error($sformatf("%s: peak bin is not the symbol's bin %0d", describe(record), bound[31:24]));
+    if (bound[38] && record[39:24] < bound[23:8])
+      report_error($sformatf("%s: metric below %0d", describe(record), bound[23:8]));
+    if (bound[37] && record[7:0] > bound[7:0])
+      report_error($sformatf("%s: excised above %0d", describe(record), bound[7:0]));
+  endfunction
+
   function automatic void receive(logic [63:0] record, int releases);
     int s;
     int position;
@@ -508,6 +534,7 @@ module ief_tb;
       end else begin
         report_error($sformatf("mismatch: expected %s, received %s", describe_entry(member(s, stream_head[s])),
                                describe(record)));
+        check_limits(member(s, stream_head[s]), record);
         entries[member(s, stream_head[s])].done = 1'b1;
         stream_head[s]++;
       end
@@ -518,6 +545,7 @@ module ief_tb;
     index = member(s, position);
     entries[index].done = 1'b1;
     stream_head[s]++;
+    check_limits(index, record);
 
     if (entries[index].segment < releases)
       report_error($sformatf("record %s was offered after the core reset that drops it had ended",
