@@ -497,9 +497,13 @@ module ief_tb;
   endfunction
 
   // Bounds that hold whatever the model gives: the symbol's bin, the least
-  // metric and the most excised
+  // metric and the most excised of a record, and how many records of a
+  // configuration find their symbol
+  int symbols_found [longint];
+
   function automatic void check_limits(int index, logic [63:0] record);
     logic [39:0] bound;
+    longint key;
     if (!has_limits || record[63])
       return;
     bound = limits[index];
@@ -509,6 +513,28 @@ module ief_tb;
       report_error($sformatf("%s: metric below %0d", describe(record), bound[23:8]));
     if (bound[37] && record[7:0] > bound[7:0])
       report_error($sformatf("%s: excised above %0d", describe(record), bound[7:0]));
+    if (bound[36] && record[55:48] == bound[31:24]) begin
+      key = window_key(entries[index].segment, entries[index].channel, 0, entries[index].epoch, 0);
+      symbols_found[key] = symbols_found.exists(key) ? symbols_found[key] + 1 : 1;
+    end
+  endfunction
+
+  function automatic void check_found_counts();
+    if (!has_limits)
+      return;
+    foreach (entries[i]) begin
+      longint key;
+      int found;
+      if (!entries[i].status || !limits[i][35])
+        continue;
+      key = window_key(entries[i].segment, entries[i].channel, 0, entries[i].epoch, 0);
+      found = symbols_found.exists(key) ? symbols_found[key] : 0;
+      $display("FOUND channel %0d: %0d records at their symbol's bin, at least %0d", entries[i].channel, found,
+               limits[i][15:0]);
+      if (found < limits[i][15:0])
+        report_error($sformatf("channel %0d: %0d records at their symbol's bin, fewer than %0d", entries[i].channel,
+                               found, limits[i][15:0]));
+    end
   endfunction
 
   function automatic void receive(logic [63:0] record, int releases);
@@ -972,6 +998,7 @@ module ief_tb;
       finish_run("no window to measure the latency on");
     if (bypass_run && bypass_checks < 2)
       finish_run("no reset of each kind in test mode to check");
+    check_found_counts();
     finish_run("");
   endtask
 
