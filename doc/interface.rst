@@ -31,14 +31,19 @@ scan_out        out   16     \-        scan chain outputs
 =============== ===== ====== ========= =========================================================
 
 Both streams follow the usual valid/ready rule. A word moves on a rising
-edge of its clock at which valid and ready are both 1. Once res_valid is 1,
+edge of its clock at which valid and ready are both 1. Once chan_valid is 1,
+chan_valid and chan_data hold until the word has moved, and while chan_valid
+is 0 the channelizer may change chan_data freely. Once res_valid is 1,
 res_valid and res_data hold until the record has moved, and only a clk_pkt
 reset takes res_valid back without a transfer. chan_ready does not depend
-combinationally on chan_valid or chan_data, and the channelizer may change
-chan_data freely while chan_valid is 0. Every port is registered at the
-boundary: chan_ready, res_valid and res_data come straight from flip-flops,
-and chan_valid, chan_data and res_ready go straight into flip-flops or into
-the enable of the register that takes them.
+combinationally on chan_valid or chan_data. The block registers the offered
+word and checks it against the hold-offs before it raises chan_ready, so
+chan_ready may stay 0 while no word is offered and rises a few cycles after
+one is. The channelizer must not wait for chan_ready before it raises
+chan_valid. Every port is registered at the boundary: chan_ready, res_valid
+and res_data come straight from flip-flops, and chan_valid, chan_data and
+res_ready go straight into flip-flops or into the enable of the register
+that takes them.
 
 In functional mode scan_en and test_mode are 0 and scan_out is 0. While
 test_mode is 1, scan_out shows the last flip-flop of each chain. The scan
@@ -71,7 +76,7 @@ bits    field        meaning                                                    
 30:28   channel      channel number, 0 to 7
 27:26   sf           spreading factor less 5 (0 = SF5, 3 = SF8)                         0 (SF5)
 25:24   mode         bit 24 enables notching, bit 25 enables blanking                   3
-23:19   hit_ratio    a bin is hit when its power exceeds hit_ratio/4 times its floor     16 (4.0)
+23:19   hit_ratio    a bin is hit when its power exceeds hit_ratio/4 times its floor     31 (7.75)
 18:14   blank_ratio  a frame is blanked when its power exceeds blank_ratio/4 times the   16 (4.0)
                      running frame power
 13:11   notch_count  hit frames needed to notch a bin; 0 never notches                   2
@@ -91,7 +96,10 @@ finished with the settings they started with, and their result records are
 sent. The other windows of the channel that had started are dropped without
 a record. The status record of the configuration word follows every result
 record of that channel that the word let finish, and precedes every record
-of a window started after it.
+of a window started after it. Status records of one channel leave in the
+order of their configuration words, because a configuration word is held at
+the port until the status record of the channel's previous one has gone to
+the result FIFO.
 
 Result port records
 -------------------
@@ -163,14 +171,20 @@ result FIFO full                             lanes hold their records; the ring 
 
 Timing of chan_ready is otherwise free. The design sustains one sample every
 20 clk_core cycles at any mix of spreading factors when the result port is
-always ready.
+always ready. At that rate, with every channel at SF8 and look-backs up to
+4, chan_ready stays 0 for at most four cycles after each offer at two and at
+four lanes, because a window gives its ring and mask slots back within about
+18,000 cycles of its last sample and the first frame that needs one of them
+completes 176 samples (28,160 cycles) after it, so the channelizer needs no
+buffer beyond the one word it offers.
 
 Latency
 -------
 
 Latency is counted in clk_core cycles from the edge that accepts a window's
 last sample to the clk_core edge, converted from the clk_pkt edge, that
-accepts its result record, with no other window queued. It is at most 8,192
+accepts its result record, with no other window queued and the channel's
+later samples at the chip rate (one every 160 cycles). It is at most 8,192
 cycles for every spreading factor and lane. The plan gives the expected
 value for each.
 
@@ -184,10 +198,11 @@ rst_core_n       clears every clk_core register: channel settings return to thei
                  window and queued frame is dropped, and the floor memory is swept to full scale, which
                  takes 256 cycles after release. chan_ready stays 0 until the sweep is done. The write
                  side of the result FIFO is cleared, and the records in the FIFO are dropped. The
-                 clk_pkt side sees the clear on its own clock edges, up to two clk_pkt cycles later: a
-                 record already on res_data stays there until it is taken, and the read side may still
-                 load one record from the FIFO before the clear arrives. After that nothing from the
-                 dropped contents is sent.
+                 clk_pkt side sees the clear two or three clk_pkt edges after rst_core_n falls, and
+                 until then the read side keeps loading. A record already on res_data stays there
+                 until it is taken, and up to three more records of the dropped contents may still be
+                 sent (two when the clear's synchronizer resolves at the first edge). They are intact
+                 records from before the reset. After that nothing from the dropped contents is sent.
 rst_pkt_n        clears every clk_pkt register: res_valid falls at once. The read side of the result
                  FIFO is cleared, and the clk_core side clears its write side on its own clock edges,
                  dropping the records in the FIFO, including those it took in the two or three clk_core
@@ -205,6 +220,9 @@ synchronizers of the FIFO. The first transfer after a reset is accepted on the
 first edge at which the port shows ready again.
 
 After rst_pkt_n rises, a record that a lane holds is offered within ten
-clk_pkt cycles. In test_mode the reset synchronizers are bypassed, and the
-reset ports act directly, so each port returns two cycles of its own clock
-sooner than in functional mode.
+clk_pkt cycles. In test_mode the reset synchronizers and the peer
+synchronizers of the result FIFO are bypassed, and the reset ports act
+directly, so chan_ready returns two clk_core cycles sooner than in
+functional mode, and a record held in a lane is offered one to three clk_pkt
+cycles sooner after rst_pkt_n rises (two or three when it rises more than
+one clk_core cycle before a clk_pkt edge).

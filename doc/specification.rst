@@ -740,7 +740,8 @@ reset_core  core reset alone in mid-traffic, with a word offered in the first cy
 reset_pkt   result-side reset alone in mid-traffic
 reset_both  both resets together at the minimum length, at each phase of a FIFO transfer
 test_mode   each reset in functional mode and with test_mode at 1, which bypasses the reset
-            synchronizers and must bring each port back two cycles sooner
+            synchronizers; with the testbench's release times each port must come back at least
+            two cycles of its own clock sooner
 detector    clean chirps, chirps in noise and noise alone at the reset settings, every SF; besides
             the model's records, lane 0's records from the sixth symbol on are held to bounds that
             come from the stimulus alone: a clean chirp's peak is its symbol's bin with a metric of
