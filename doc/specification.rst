@@ -381,24 +381,25 @@ selects per macro channel take about 25,000 AND-OR cells on their own.
 
 The routed base layout of release 1.0 held 182,440 standard cells without
 fill, 46% more than the 124,818 of synthesis (run cells9, route9). The
-second layout revision (route17) holds 157,535 from 123,076 (run cells17):
+current layout (route18) holds 156,292 from 123,350 (run cells18), and the
+second revision before it (route17) held 157,535 (run cells17):
 
-================================ ======= ======= ===========================
-kind                             route9  route17 added by
-================================ ======= ======= ===========================
-synthesized logic                81,372  81,490  synthesis
-scan flip-flops                  29,685  29,685  synthesis, swapped for scan
-clock gates                      4,689   2,962   synthesis
-tie cells                        30,004  6,600   detailed placement
-timing repair buffers and logic  21,218  20,706  placement, repair
-clock tree buffers               6,814   4,611   clock tree
-design-rule repair buffers       4,593   7,388   repair
-scan_en tree and scan-out gates  2,863   2,629   scan stitch
-hold buffers                     1,069   1,326   repair
-port buffers                     124     130     detailed placement
-antenna diodes                   9       8       detailed routing
-total                            182,440 157,535
-================================ ======= ======= ===========================
+================================ ======= ======= ======= ===========================
+kind                             route9  route17 route18 added by
+================================ ======= ======= ======= ===========================
+synthesized logic                81,372  81,490  82,191  synthesis
+scan flip-flops                  29,685  29,685  29,725  synthesis, swapped for scan
+clock gates                      4,689   2,962   2,971   synthesis
+tie cells                        30,004  6,600   6,603   detailed placement
+timing repair buffers and logic  21,218  20,706  18,449  placement, repair
+clock tree buffers               6,814   4,611   4,661   clock tree
+design-rule repair buffers       4,593   7,388   5,317   repair
+scan_en tree and scan-out gates  2,863   2,629   4,686   scan stitch
+hold buffers                     1,069   1,326   1,554   repair
+port buffers                     124     130     120     detailed placement
+antenna diodes                   9       8       15      detailed routing
+total                            182,440 157,535 156,292
+================================ ======= ======= ======= ===========================
 
 In release 1.0 the flow gave every constant pin its own tie cell (most of
 them hold the reset pins of registers without a reset), which was about
@@ -421,7 +422,9 @@ start state clears the transform's counters. Synthesis of the frozen RTL
 gives 124,818 cells, and at 62% starting utilization the die outline is
 3060.48 x 2358.72 um, a die area of 7.219 mm2. From here on an RTL change
 needs a reason from a report, a review finding or a failing test, and the
-change and its reason are recorded in runs/.
+change and its reason are recorded in runs/. Two changes have been made
+since: the clock gating of the second layout revision (runs/gating.rst) and
+the detector's floor rule and reset hit ratio (runs/detector.rst).
 
 Clocks, resets and modes
 ------------------------
@@ -534,13 +537,14 @@ raises the hold uncertainty on a frozen tree. clk_pkt has its own small tree
 at the east edge.
 
 About 3,000 integrated clock gates sit between the tree and the registers
-(2,962 in the second layout revision, 4,689 in release 1.0). Each is placed at the centroid of the registers
+(2,971 on route18, 2,962 on route17 and 4,689 in release 1.0). Each is placed at the centroid of the registers
 that it clocks before the tree is built, so that the tree below a gate
 starts among its registers and not at the gate's enable logic. The tree is
 built of sg13g2_buf_8 and sg13g2_buf_16 only, since the smaller buffers cost
-0.15 to 0.21 ns a stage on the latest paths. On route17 the insertion
-delay is 2.887 ns, 287 ps over the target and 113 ps under the limit, and
-the skew 0.401 ns (route9: 2.855 and 0.326 ns). The latest sinks are the
+0.15 to 0.21 ns a stage on the latest paths. On route18 the insertion
+delay is 2.930 ns, 330 ps over the target and 70 ps under the limit, and
+the skew 0.346 ns (route17: 2.887 and 0.401 ns, route9: 2.855 and 0.326
+ns), from the flow's clock report. The latest sinks are the
 ring ports' capture registers: their gate's 64 registers lie in two groups
 about 250 um apart, which adds about 0.8 ns below the gate.
 
@@ -819,8 +823,9 @@ half is free. Records leave in descriptor order.
 ief_detect
 ~~~~~~~~~~
 
-Takes the forward frames from the engine's output, keeps the floor memory
-and the running frame powers, and passes hit flags and blank flags on. Its
+Takes the forward frames from the engine's output, keeps the floor memory,
+the running frame powers and each channel's frame count for the floor
+step, and passes hit flags and blank flags on. Its
 frame buffer lets it take a new frame while the floor read-modify-write of
 the previous one (64 port cycles) is still running.
 

@@ -1,19 +1,19 @@
 name,figure,value
 ief,bench_cycles_per_1k_samples,11000
 ief,bench_result_latency_cycles,6312
-ief,cell_area_um2,3.17855e+06
+ief,cell_area_um2,3.1762e+06
 ief,core_area_um2,7.10231e+06
 ief,die_area_um2,7.21882e+06
-ief,excepted_endpoints,5506
+ief,excepted_endpoints,5586
 ief,exceptions,23
-ief,hold_slack_ns,0.069037
+ief,hold_slack_ns,0.077073
 ief,max_delays_ns,7.692
 ief,period_ns,7.692
-ief,power_mw,72.9641
-ief,setup_slack_ns,0.010766
-ief,synth_cells,123076
-ief,timed_endpoints,130426
-ief,wire_length_um,9.91801e+06
+ief,power_mw,73.7207
+ief,setup_slack_ns,0.217493
+ief,synth_cells,123350
+ief,timed_endpoints,130684
+ief,wire_length_um,9.98175e+06
 ief_flight,bench_cycles_per_1k_samples,11000
 ief_flight,bench_result_latency_cycles,6312
 ief_flight,cell_area_um2,3.19463e+06
