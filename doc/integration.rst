@@ -3,22 +3,26 @@ Integration notes
 
 The block is delivered as one hard macro for the payload receiver's top
 level, which holds four of them, one per beam. The die is 3060.48 x
-2358.72 um (run full11) and holds 12 SRAM macros. It comes in two revisions
-with the same outline, pins, macros, supply grid and clock tree, so the top
-level can take either one without a change to its floorplan.
+2358.72 um and holds 12 SRAM macros. It comes in two revisions with the
+same outline, pins, macros, supply grid and clock tree, so the top level
+can take either one without a change to its floorplan.
 
-These notes are those of release 1.0 (commit 1310728). The second layout
-revision (route17) keeps the outline, pin sides and layers and the supply
-grid, but its macros in the east column stand 20 um further in and its
-clock tree, arrivals and port slacks are new; its views and notes have not
-been made yet, so a top level should take release 1.0.
+These notes describe the current layout, route18 and its flight ECO, which
+carry the corrected detector (specification, section Detector) and the
+clock gating of the second layout revision. It is signed off but not
+released, because it misses the tie-cell target of its round (README).
+Release 1.0 (commit 1310728) has the old detector, whose reset settings cut
+the wanted chirp, and its own notes and views at that commit. Its pins lie
+on the same edges and layers, but the scan, test and channelizer pins sit
+at other positions along their edges, so a top level built for release 1.0
+must move those connections to take route18.
 
 ========== ================================ ======================================= =======================
 revision   layout                           limits                                  sign-off
 ========== ================================ ======================================= =======================
-base       route9, the engineering model    1.0 ns maximum transition, 40 ps hold   SIGNOFF PASS (full11)
+base       route18, the engineering model   1.0 ns maximum transition, 40 ps hold   SIGNOFF PASS (record18)
                                             uncertainty
-flight     flight9, an ECO on route9        0.75 ns maximum transition, 60 ps hold  SIGNOFF PASS (flight12)
+flight     flight18, an ECO on route18      0.75 ns maximum transition, 60 ps hold  SIGNOFF PASS (frecord18)
                                             uncertainty
 ========== ================================ ======================================= =======================
 
@@ -69,16 +73,16 @@ depend on the corner, so each mode has two files. ``ief_func.sdc`` and
 ``ief_func_fast.sdc`` and ``ief_shift_fast.sdc`` the fast corner's and
 serve hold there. Timed with its own corner's libraries, each file gives
 the final netlist the port slacks of the constraints it came from within
-0.7 ps (runs ports9 and ports10). The file header lists the arrivals, and
+0.4 ps (run ports18). The file header lists the arrivals, and
 the shift mode's equal the functional ones:
 
 ======== ======== ====================== ====================== ===============
 revision clock    slow early / late (ns) fast early / late (ns) run
 ======== ======== ====================== ====================== ===============
-base     clk_core 2.4850 / 2.7466        1.1904 / 1.3157        views9, views10
-base     clk_pkt  0.6954 / 0.7686        0.3288 / 0.3634        views9, views10
-flight   clk_core 2.4846 / 2.7462        1.1902 / 1.3155        fviews9, views10
-flight   clk_pkt  0.6985 / 0.7720        0.3306 / 0.3654        fviews9, views10
+base     clk_core 2.5407 / 2.8081        1.2220 / 1.3506        views18
+base     clk_pkt  0.7307 / 0.8076        0.3452 / 0.3816        views18
+flight   clk_core 2.5408 / 2.8083        1.2221 / 1.3507        fviews18
+flight   clk_pkt  0.7352 / 0.8126        0.3471 / 0.3836        fviews18
 ======== ======== ====================== ====================== ===============
 
 The platform's extraction rules hold a single set of wire values, so the
@@ -112,27 +116,27 @@ The top level balances its clock tree against the arrival at the block's
 sinks below. The figures are nominal delays without the 5% derates of the
 constraints, at nominal wire values as in the SPEF, with an sg13g2_buf_2
 driving the clock pin. The flip-flops and the SRAMs' clock pins are given
-apart, because the SRAMs sit on the tree's shorter branches. The shift mode
-uses the same trees and gave the same figures in every case, and clk_pkt
-has no SRAM.
+apart, because the SRAMs sit on the tree's shorter branches. The runs read
+the functional mode; the shift mode uses the same trees, and its hand-off
+arrivals above equal the functional ones. clk_pkt has no SRAM.
 
 ======== ======== ====== ================= ================= ======
 revision clock    corner flip-flops (ns)   SRAM clock pins   run
                                            (ns)
 ======== ======== ====== ================= ================= ======
-base     clk_core slow   2.487 to 2.719    2.409 to 2.662    arr9
-base     clk_core fast   1.201 to 1.311    1.162 to 1.283    arr9
-base     clk_pkt  slow   0.726 to 0.742    \-                arr9
-base     clk_pkt  fast   0.343 to 0.351    \-                arr9
-flight   clk_core slow   2.487 to 2.719    2.406 to 2.662    farr9
-flight   clk_core fast   1.201 to 1.321    1.162 to 1.283    farr9
-flight   clk_pkt  slow   0.729 to 0.746    \-                farr9
-flight   clk_pkt  fast   0.345 to 0.352    \-                farr9
+base     clk_core slow   2.497 to 2.790    2.460 to 2.720    arr18
+base     clk_core fast   1.200 to 1.348    1.183 to 1.303    arr18
+base     clk_pkt  slow   0.767 to 0.772    \-                arr18
+base     clk_pkt  fast   0.359 to 0.366    \-                arr18
+flight   clk_core slow   2.497 to 2.790    2.460 to 2.720    farr18
+flight   clk_core fast   1.200 to 1.348    1.183 to 1.303    farr18
+flight   clk_pkt  slow   0.772 to 0.777    \-                farr18
+flight   clk_pkt  fast   0.361 to 0.368    \-                farr18
 ======== ======== ====== ================= ================= ======
 
-clk_core reaches 29,596 flip-flops and 12 SRAM clock pins, clk_pkt 89
-flip-flops (arr9). The flow's clock report reads 2.855 ns of insertion
-delay on both layouts (route9, flight4), which is the slow maximum above
+clk_core reaches 29,636 flip-flops and 12 SRAM clock pins, clk_pkt 89
+flip-flops (arr18). The flow's clock report reads 2.930 ns of insertion
+delay on both layouts (route18, flight18), which is the slow maximum above
 with the 5% late derate. The timing models carry the insertion delay as
 tables over the transition at the clock pin, so the top level reads them at
 its own clock slew.
@@ -141,10 +145,10 @@ Pins
 ----
 
 The table is generated by ``scripts/pin_table.py`` from the PINS section
-of the final DEF (run pins9). Positions are pin centres, in x along the
+of the final DEF (run pins18). Positions are pin centres, in x along the
 north and south edges and in y along the east and west edges, from the
 die's lower left corner. The flight revision's DEF has the same 140 pins,
-shape for shape (pins9, ``--same-as``).
+shape for shape (pins18, ``--same-as``).
 
 .. Generated by scripts/pin_table.py from the PINS section of the final DEF.
 
@@ -154,18 +158,18 @@ edge  signals         layer  pins position along the edge (um)
 north none            \-     0    \-
 south clk_core        Metal2 1    38.40
 south rst_core_n      Metal2 1    39.36
-south scan_in[15:0]   Metal2 16   1764.00 to 2211.36
-south scan_out[15:0]  Metal2 16   1768.80 to 2216.16
-south scan_en         Metal2 1    1891.20
-south test_mode       Metal2 1    2245.44
+south scan_en         Metal2 1    1729.92
+south scan_in[15:0]   Metal2 16   1763.04 to 2191.68
+south scan_out[15:0]  Metal2 16   1767.84 to 2196.48
+south test_mode       Metal2 1    2225.28
 east  rst_pkt_n       Metal3 1    411.18
 east  res_valid       Metal3 1    412.44
 east  res_ready       Metal3 1    413.70
 east  res_data[63:0]  Metal3 64   414.96 to 494.34
 east  clk_pkt         Metal3 1    495.60
-west  chan_data[31:0] Metal3 32   1412.88 to 1608.18
-west  chan_ready      Metal3 1    1594.32
-west  chan_valid      Metal3 1    1596.84
+west  chan_data[31:0] Metal3 32   1226.40 to 1472.10
+west  chan_valid      Metal3 1    1309.56
+west  chan_ready      Metal3 1    1312.08
 ===== =============== ====== ==== ============================
 
 ====== ========= ====== =======================
@@ -185,21 +189,21 @@ Power
 
 Signals use Metal2 to Metal5. The supply pins are vertical TopMetal1
 straps, 5 um wide at a 100 um pitch with VSS 10 um east of VDD, running
-the height of the core (pins9). Sign-off computed the static drop with
+the height of the core (pins18). Sign-off computed the static drop with
 every strap held at the ideal supply.
 
-======== ====== ===================== ========================== =======
+======== ====== ===================== ========================== =========
 revision rail   static drop           share of the 3% budget     run
-======== ====== ===================== ========================== =======
-base     VDD    0.05725% (0.687 mV)   1.9%                       full11
-base     VSS    0.05683% (0.682 mV)   1.9%                       full11
-flight   VDD    0.05733% (0.688 mV)   1.9%                       flight7
-flight   VSS    0.05683% (0.682 mV)   1.9%                       flight7
-======== ====== ===================== ========================== =======
+======== ====== ===================== ========================== =========
+base     VDD    0.06842% (0.821 mV)   2.3%                       record18
+base     VSS    0.03558% (0.427 mV)   1.2%                       record18
+flight   VDD    0.06842% (0.821 mV)   2.3%                       frecord18
+flight   VSS    0.03558% (0.427 mV)   1.2%                       frecord18
+======== ====== ===================== ========================== =========
 
 The block's drop and the top level's drop add. The 3% of the specification
 (section Power grid) is 36 mV of the 1.2 V supply, so the top level's grid
-may drop up to about 35.3 mV from the supply to the straps.
+may drop up to about 35.2 mV from the supply to the straps.
 
 What the top level must provide
 -------------------------------
@@ -251,11 +255,9 @@ revision's routed database, as delivered, and ``make flight`` rebuilds it.
 ``make flight-count`` counts the standard cells that the ECO added,
 resized or moved against 3% of the base revision's standard cells.
 
-In the release run (rel2, release 1.0) ``make flight`` rebuilt the flight
-layout byte for byte and the count read 848 of 182,440 standard cells
-(0.46%, limit 3%): 847 added, one resized (rebuffer111619, sg13g2_buf_4 to
-sg13g2_buf_16, which also moved one row), none removed or otherwise
-moved. ``make signoff`` runs all of these for the flight revision, and
+On route18 (flight18) the count read 869 of 156,292 standard cells
+(0.56%, limit 3%): 868 added, one resized (rebuffer33632, sg13g2_buf_1 to
+sg13g2_buf_16, which also moved), none removed or otherwise moved. ``make signoff`` runs all of these for the flight revision, and
 ``make signoff-flight`` alone. ``make flight-equivalence`` proves
 the flight netlist equal to the base netlist in every mode. Sign-off's [frozen] table holds the ports,
 logic, clock tree, pins, pin order and outline of the base, and ``make

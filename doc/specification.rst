@@ -700,11 +700,12 @@ These are estimates by scaling; the layout's own clock-power record and the
 sign-off power figure decide. The target is at most 80 mW on the workload
 for both revisions.
 
-On the second layout revision (route17) the clock power is 49.0 mW, 27.1
-mW under release 1.0's, on both revisions (runs clkpwr17 and fclkpwr17):
-tree above the gates 15.3 mW, tree below them 4.3 mW, gates 8.7 mW and
-flip-flop clock pins 20.7 mW. Sign-off reads 72.96 mW on the base (record17)
-and 73.06 mW on the flight revision (fpwr17).
+On the current layout (route18) the clock power is 49.3 mW, 26.9 mW under
+release 1.0's (run clkpwr18): tree above the gates 15.5 mW, tree below
+them 4.4 mW, gates 8.7 mW and flip-flop clock pins 20.7 mW. Sign-off reads
+73.72 mW on the base (record18) and 73.74 mW on the flight revision
+(frecord18). route17 read 49.0 mW of clock power and 72.96 mW in all
+(clkpwr17, record17).
 
 Flight revision
 ---------------

@@ -1261,6 +1261,106 @@ The records below the table give the cause and the fix.
      - 0
      - 159,199
      - 3.195
+   * - det0, detold
+     - ec7742c
+     - detector run on the old model and RTL: bounds fail (200 errors), records equal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - modold
+     - ec7742c
+     - model check of the reset settings on the old detector: 82 failures
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - det18, bench18
+     - 4129cf9
+     - make bench: eleven runs pass, 97.7% / 96.0%, mutants 28 of 30 and 15 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - cntbad
+     - 4129cf9
+     - detector run with the exact count of excision off: fails, 52 against 53
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route18
+     - 17672dc
+     - final, clock report and route gate pass
+     - +0.22 (flow)
+     - 0
+     - +0.10 (flow)
+     - 484
+     - 0
+     - 156,292
+     - 3.176
+   * - tim18
+     - 17672dc, route18
+     - sign-off slack, electrical, clocks: pass
+     - +0.217 (sign-off)
+     - \-
+     - +0.077 (sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - record18
+     - 1bd617b, route18
+     - make signoff-base --record: SIGNOFF PASS ief (29), power 73.72 mW
+     - +0.217 (sign-off)
+     - \-
+     - +0.077 (sign-off)
+     - \-
+     - 0
+     - 156,292
+     - 3.176
+   * - flight18
+     - 17672dc, on route18
+     - flight ECO: 869 of 156,292 cells (0.56%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 157,160
+     - \-
+   * - frecord18
+     - 1bd617b, flight18
+     - make signoff-flight --record: SIGNOFF PASS ief_flight (30), power 73.74 mW
+     - +0.217 (sign-off)
+     - \-
+     - +0.075 (sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - views18, fviews18, arr18, farr18, ports18, pins18
+     - 17672dc, route18 and flight18
+     - hand-off views, clock arrivals, port slacks within 0.4 ps, pins
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
@@ -1269,7 +1369,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9, clkpwr15), ``release.rst`` (rel2, rel1, ci15), ``gating.rst`` (gate1, synth11a to synth11c, synth15, r11 to r11c, r13z, bench12, route12 to route16, tim12, pwr13, record15, cells15, eqv15, eqx, eqx_max, tim16, ci16, r17, tim17, route17, ci18, record17, flight17, fchk17, fpwr17, frecord17, cells17), ``clockpower.rst`` also clkpwr17 and fclkpwr17. bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9, clkpwr15), ``release.rst`` (rel2, rel1, ci15), ``gating.rst`` (gate1, synth11a to synth11c, synth15, r11 to r11c, r13z, bench12, route12 to route16, tim12, pwr13, record15, cells15, eqv15, eqx, eqx_max, tim16, ci16, r17, tim17, route17, ci18, record17, flight17, fchk17, fpwr17, frecord17, cells17), ``clockpower.rst`` also clkpwr17 and fclkpwr17. ``detector.rst`` (det0, detold, modold, det18, bench18, cntbad), ``route18.rst`` (route18, tim18, cells18, record18, flight18, frecord18, views18, fviews18, arr18, farr18, ports18, pins18, ci19). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit e13bc01 (ci15) in 14 minutes,

@@ -242,3 +242,32 @@ The flight ECO leaves the clock tree as it is, so both revisions have the
 same clock power to the microwatt; its 1,664 added cells are on data nets.
 Against release 1.0 the clock power falls by 27.1 mW, against the plan's
 estimate of about 27 mW.
+
+Layout with the corrected detector: clkpwr18
+=============================================
+
+The same script on route18 with record18's inputs (``build/signoff/ief``),
+OpenROAD at four threads, at commit 4eddf61. Every pin was annotated, and
+the switching agrees with 0.5 C V2 f (ratio 1.0000).
+
+======================================== ========= =========
+part (mW)                                clkpwr17  clkpwr18
+======================================== ========= =========
+tree above the gates                     15.309    15.472
+tree below the gates                     4.320     4.392
+clock gates and their wires              8.713     8.740
+flip-flop clock pins                     20.695    20.718
+SRAM clock pins                          0.009     0.009
+clock power                              49.046    49.330
+tree and gate cells (sign-off's clock)   30.541    30.798
+flip-flop internal power on clock edges  18.500    18.528
+flip-flops behind a gate                 27,643    27,691
+clock gates                              2,962     2,971
+tree buffers                             4,611     4,661
+mean enable by registers                 0.074     0.074
+clock wire capacitance (pF)              91.7      90.5
+======================================== ========= =========
+
+The new netlist has 40 more flip-flops (the detector's frame counts), 48
+more behind a gate and nine more gates. The flight revision's breakdown
+was not made for route18.

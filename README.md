@@ -12,18 +12,20 @@ at 130 MHz with 12 SRAM macros, in two revisions: the engineering model
 (the base layout) and the flight revision (an ECO on the base at derated
 slew and hold limits).
 
-Release 1.0 (route9 and its flight ECO) is the released design. This
-checkout holds the second layout revision (route17 and its flight ECO),
-which cuts the workload power from 100.4 to 72.96 mW by clock gating and
-shares the tie cells. Both its revisions sign off at the locked limits,
-but it misses the tie-cell target of the round, so it is not released
-(section Second layout revision).
+Release 1.0 (route9 and its flight ECO, commit 1310728) is the released
+design. Its detector cuts the wanted chirp and most of the noise at the
+reset settings (runs/detector.rst). The current layout, route18 with its
+flight ECO, carries the corrected detector together with the clock gating
+and shared tie cells of the second layout revision. Both of its revisions
+sign off at the locked limits, but it misses the tie-cell target of its
+round, so it is not released: no release carries the corrected detector
+yet (section Current layout).
 
 ![Placed layout](doc/layout.png)
 
-![Routed layout of route17](doc/routed.png)
+![Routed layout of route18](doc/routed.png)
 
-Both pictures are of route17, placed and routed, made by
+Both pictures are of route18, placed and routed, made by
 `make doc/layout.png doc/routed.png` (supply nets hidden). The flight
 revision has the same floorplan, macros, grid, pins and clock tree.
 
@@ -46,77 +48,87 @@ locked limits:
     git checkout 1310728
     make signoff SIGNOFF_JOBS=6 SIGNOFF_ARGS=--release
 
-Its figures are the release 1.0 columns below. Its integration notes
-(doc/integration.rst) and hand-off views are those of route9 and flight9.
+Its figures are the release 1.0 columns below. Its integration notes and
+hand-off views are those at that commit, of route9 and flight9. Its
+detector is the one that the current layout corrects: a top level that
+uses release 1.0 gets the old floor rule and the reset hit ratio of 4.0.
 
-## Second layout revision
+## Current layout
 
-The specification's clock power section gives the gating plan and its
-review (design review, G1 to G3): the STFT's step gate holds while no pair
-is in flight, the lane fill stages and the STFT input register load only
-with their valids, and synthesis gates groups of 3 to 8 registers. The
-layout keeps release 1.0's outline, pins, layers and grid, moves the east
-column 20 um off the core edge, shares tie cells, places the ring read
-registers in front of their SRAM pins, and builds the clock tree from the
-two larger buffers only (runs/gating.rst, runs/clockpower.rst).
+route18 is the second layout revision (route17, runs/gating.rst) rebuilt
+from the corrected RTL with the same flow and settings. The detector's floor
+is now a running mean of the bin power, set by a channel's first frame and
+settled by its sixteenth, and the reset hit ratio is 7.75 (specification,
+section Detector). The testbench's detector run holds clean chirps, chirps
+in noise and noise alone at the reset settings to bounds taken from the
+stimulus; it fails on the RTL before the change (runs/detector.rst).
 
-The whole base sign-off run record17 (`make signoff-base
-SIGNOFF_ARGS=--record` at commit ba96314, route17) ended:
+The whole base sign-off run record18 (`make signoff-base
+SIGNOFF_ARGS=--record` at commit 1bd617b, route18) ended:
 
     SIGNOFF PASS ief: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and its figures are in runs/signoff.csv. The flight ECO on route17
-disturbs 1,665 of 157,535 cells (1.06%) and passes the project's flight
-checks, and its whole sign-off run frecord17 (`make signoff-flight
-SIGNOFF_ARGS=--record`, after record17) ended:
+and the flight revision's, frecord18 (`make signoff-flight
+SIGNOFF_ARGS=--record`, after record18, on flight18), ended:
 
     SIGNOFF PASS ief_flight: 30 passed; not applicable: rebuilt, levels, faults, record
 
-with its figures in runs/signoff.csv.
+Their figures are in runs/signoff.csv, and the run record is
+runs/route18.rst. The flight ECO disturbs 869 of 156,292 cells (0.56%).
+The ECO stages of route17, the routed repair in `flow/eco.tcl` and the
+flight ECO in `flow/flight_eco.tcl`, run unchanged on route18, so no ECO
+script or patch was set aside. The integration notes (doc/integration.rst)
+and the hand-off views (`make views-flight`) are those of route18 and
+flight18. Against release 1.0 the scan, test and channelizer pins sit at
+other positions along the same edges.
 
-The tie-cell target of at most 3,000 is missed: 6,600 tie cells remain,
+The tie-cell target of at most 3,000 is missed: 6,603 tie cells remain,
 because the library's fanout limit of 8, which the layout's repair
-enforces on tie outputs too, needs at least 3,475 of them for the 27,799
-tied pins of cells, and the repair gives each of the 2,160 tied SRAM test
-pins a tie of its own. Three settings ended at 6,600 (route13 to route15).
-The row stays in `signoff/pending`, and the revision is not released with
-`--release`.
+enforces on tie outputs too, needs at least 3,475 of them for the tied pins
+of cells, and the repair gives each of the 2,160 tied SRAM test pins a tie
+of its own. The row stays in `signoff/pending`, and the layout is not
+released with `--release`.
 
 ## Targets and measured figures
 
 The figures come from the runs named beside them; runs/README.rst ties
 each run to its commit. Release 1.0 is route9 (commit b70c58c) and flight9,
-rebuilt byte for byte by rel2. The second revision is route17 (commit
-ba96314; CI's clean clone ci18 rebuilt its DEF and GDS byte for byte) and
-its flight ECO (flight17).
+rebuilt byte for byte by rel2. The current layout is route18 (RTL, flow and
+constraints of commit 17672dc, signed off at commit 1bd617b) and its flight
+ECO flight18. The second layout revision before it, route17, is recorded in
+runs/gating.rst.
 
-| target | limit (base / flight) | 1.0 base | 1.0 flight | 2nd base | 2nd flight |
+| target | limit (base / flight) | 1.0 base | 1.0 flight | route18 | flight18 |
 |---|---|---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | PASS, release run | PASS, release run | PASS (record17) | PASS (frecord17) |
-| power, workload at 130 MHz, typical corner | at most 80 mW (goal of the second revision) | 100.39 mW | 100.41 mW | 72.96 mW | 73.06 mW (frecord17) |
-| clock power with the flip-flops' clock pins | \- | 76.2 mW (clkpwr9) | \- | 49.0 mW (clkpwr17) | 49.0 mW (fclkpwr17) |
-| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.195 ns | +0.205 ns | +0.011 ns | +0.020 ns |
-| hold, all corners | 0 ns, with 40 / 60 ps uncertainty | +0.040 ns | +0.078 ns | +0.069 ns | +0.069 ns |
-| maximum transition | 1.0 / 0.75 ns | 0.982 ns | 0.683 ns | 0.876 ns | 0.673 ns (fchk17) |
-| clk_core insertion delay | 3.0 ns (specification target 2.6 ns) | 2.855 ns | 2.855 ns | 2.887 ns | 2.887 ns |
-| clk_core skew, all sinks with macros | 0.6 ns | 0.326 ns | 0.329 ns | 0.401 ns | 0.402 ns |
-| hold buffers | under 2% of cell area | 0.34% | 0.49% | 0.39% | 0.51% |
-| tie cells in the final netlist | at most 3,000 (target of the second revision) | 30,004 | 30,004 | 6,600 (pending) | 6,600 |
-| clock gates | \- | 4,689 | 4,689 | 2,962 | 2,962 |
-| cells, final without fill | \- | 182,440 | 183,287 | 157,535 | 159,199 |
-| cells disturbed by the flight ECO | at most 3% of the base's | \- | 848 (0.46%) | \- | 1,665 (1.06%) |
+| whole sign-off run | SIGNOFF PASS | PASS, release run | PASS, release run | PASS (record18) | PASS (frecord18) |
+| detector at the reset settings (detector run) | clean chirp found, metric 0.9 or more, 10% or less excised | fails (detold) | the same RTL | passes (bench18) | the same RTL |
+| power, workload at 130 MHz, typical corner | at most 80 mW (goal of the second revision) | 100.39 mW | 100.41 mW | 73.72 mW | 73.74 mW |
+| clock power with the flip-flops' clock pins | \- | 76.2 mW (clkpwr9) | \- | 49.3 mW (clkpwr18) | not made |
+| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.195 ns | +0.205 ns | +0.217 ns | +0.217 ns |
+| hold, all corners | 0 ns, with 40 / 60 ps uncertainty | +0.040 ns | +0.078 ns | +0.077 ns | +0.075 ns |
+| maximum transition | 1.0 / 0.75 ns | 0.982 ns | 0.683 ns | 0.849 ns | 0.686 ns |
+| clk_core insertion delay, flow's clock report | 3.0 ns (specification target 2.6 ns) | 2.855 ns | 2.855 ns | 2.930 ns | 2.929 ns |
+| clk_core skew, all sinks with macros | 0.6 ns | 0.326 ns | 0.329 ns | 0.346 ns | 0.346 ns |
+| hold buffers | under 2% of cell area | 0.34% | 0.49% | 0.47% | 0.64% |
+| tie cells in the final netlist | at most 3,000 (target of the second revision) | 30,004 | 30,004 | 6,603 (pending) | 6,603 |
+| clock gates | \- | 4,689 | 4,689 | 2,971 | 2,971 |
+| cells, final without fill | \- | 182,440 | 183,287 | 156,292 | 157,160 |
+| cells disturbed by the flight ECO | at most 3% of the base's | \- | 848 (0.46%) | \- | 869 (0.56%) |
 | die area (goal) | at most 7,219,000 um2 | 7,218,815 um2 | the same | 7,218,815 um2 | the same |
-| static IR drop | 3% per rail | 0.057% | 0.057% | 0.099% (1.192 mV) | 0.099% (1.188 mV) |
+| static IR drop | 3% per rail | 0.057% | 0.057% | 0.068% (0.821 mV) | 0.068% (0.821 mV) |
 | DRC (kit's main rules) and LVS | no marker, clean | 0, 12 of 12 | 0, 12 of 12 | 0, 12 of 12 | 0, 12 of 12 |
-| routing | no open, short or rule violation | none | none | none (0 of 158,287 nets open) | none |
-| global-route overflow before detailed routing | \- | 448 tracks | \- | 434 tracks | \- |
+| routing | no open, short or rule violation | none | none | none (0 of 157,037 nets open) | none (0 of 157,905) |
+| global-route overflow before detailed routing | \- | 448 tracks | \- | 484 tracks | \- |
 | throughput, result latency | 20,000 cycles per 1,000 samples, 8,192 cycles | 11,000, 6,312 | the same | 11,000, 6,312 | the same RTL |
-| line and branch coverage | 90% each | 97.6%, 95.9% | the same | 97.6%, 95.9% | the same RTL |
+| line and branch coverage | 90% each | 97.6%, 95.9% | the same | 97.7%, 96.0% | the same RTL |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | the same | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
 
 The release 1.0 figures are from rel2, full11, flight12, clkpwr9, cells9
-and the clock gates of rel2; the second revision's from record17,
-frecord17, fchk17, clkpwr17, cells17 and the clock reports of route17 and flight17.
+and the clock gates of rel2; route18's from record18, cells18 and the
+flow's clock report, flight18's from frecord18, the flight ECO's count and
+its clock report. detold is the detector run on the RTL of commit ec7742c,
+whose detector, ingress and model are those of release 1.0. The clock
+power breakdown is in runs/clockpower.rst.
 
 ## Building and testing
 
@@ -167,58 +179,59 @@ Closed:
 - specification, interface and design review (`doc/`), with the review
   findings R1 to R10, S1 to S5 and G1 to G3 and the run or test that
   covers each;
-- the full RTL at two lanes, frozen at commit 48ce9a9 and changed since
-  only by the gating plan (commits 14113ac to b4bd401, reasons in
-  runs/gating.rst); the bit-accurate reference model and the self-checking
-  bench, whose ten runs pass on the RTL with 97.6% line and 95.9% branch
-  coverage (record17);
+- the full RTL at two lanes, frozen at commit 48ce9a9 and changed since by
+  the gating plan (runs/gating.rst) and the detector's floor rule and reset
+  hit ratio (runs/detector.rst); the bit-accurate reference model and the
+  self-checking testbench, whose eleven runs pass on the RTL with 97.7%
+  line and 96.0% branch coverage (bench18, record18);
+- the detector at its reset settings: the floor is a running mean, the
+  reset hit ratio 7.75, and the detector run and the model check hold
+  clean chirps, chirps in noise and noise alone to bounds taken from the
+  stimulus at every SF, at two lanes in the testbench and at two and four
+  in the model check; both fail on the old detector (runs/detector.rst);
 - release 1.0, signed off and released (rel2, commit 1310728), with its
-  hand-off views, stand-alone SDC files and integration notes;
-- the second revision's base (route17), signed off by the whole run
-  record17 with `--record` (SIGNOFF PASS ief, the power goal of 80 mW
-  included at 72.96 mW), with DRC, LVS, routing, IR drop, gate-level
+  hand-off views, stand-alone SDC files and integration notes at that
+  commit;
+- route18, the current base layout, signed off by the whole run record18
+  with `--record` (SIGNOFF PASS ief: 29 passed, the power goal of 80 mW
+  included at 73.72 mW), with DRC, LVS, routing, IR drop, gate-level
   simulation and mutants, and its figures in runs/signoff.csv;
-- the gating plan carried out and measured: clock power 76.2 to 49.0 mW on
-  both revisions (clkpwr17, fclkpwr17), 4,689 to 2,962 clock gates, 93.1%
-  of the flip-flops behind a gate;
-- the east channel, which lowered the global-route overflow from 709 to
-  547 tracks on the same netlist (r13z, route13), and the ring read
-  registers in front of their SRAM pins (tim16, tim17);
-- tie cells shared by place (`flow/tie_share.tcl`): 30,004 to 6,600;
-- the second revision's flight ECO (flight17): 1,665 cells (1.06%),
-  equivalent to the base netlist, macros and grid frozen, clock report and
-  scan flush passing, and signed off by the whole run frecord17 with
-  `--record` (SIGNOFF PASS ief_flight: 30 passed; not applicable: rebuilt, levels, faults, record);
+- flight18, its flight ECO: 869 cells (0.56%), equivalent to the base
+  netlist, macros and grid frozen, clock report and scan flush passing,
+  signed off by the whole run frecord18 with `--record` (SIGNOFF PASS
+  ief_flight: 30 passed), its figures in runs/signoff.csv;
+- the hand-off views, stand-alone SDC files, clock arrivals, port slacks
+  and pins of route18 and flight18, and integration notes that describe
+  them (views18, fviews18, arr18, farr18, ports18, pins18);
+- the gating plan carried out and measured: clock power 76.2 mW on route9
+  to 49.3 mW on route18 (clkpwr9, clkpwr18);
+- tie cells shared by place (`flow/tie_share.tcl`): 30,004 to 6,603;
 - `make signoff` for both revisions from one checkout, failing on either
   revision's failure and on a failing clock report unless
   `signoff/pending` lists it;
 - equivalence of the base's final netlist with the RTL
-  (`make equivalence`, passed on route17 in CI's run ci18) and of the
+  (`make equivalence`, in CI and in record18's equiv check) and of the
   flight netlist with the base's, the four-state reset check on the RTL
-  and the synthesized netlist, the engine start-state check (seen failing
-  on the count-based step of 14113ac), and the scan flush through all 16
-  chains;
-- CI: `.ci/run` on a clean clone of ba96314 (ci18) passed 11 of 11 steps
-  in 12 minutes and rebuilt route17's DEF and GDS byte for byte; later
-  commits change documents, run records and runs/signoff.csv only;
-- mutants: 28 of 30 and 15 of 20 control caught; the seven survivors are
-  those of release 1.0 (runs/mutants.rst).
+  and the synthesized netlist, the engine start-state check, and the scan
+  flush through all 16 chains;
+- CI: `.ci/run` on a clean clone of ba96314 (ci18, route17) passed 11 of
+  11 steps; the clean-clone run of the current layout is ci19 (runs/route18.rst);
+- mutants: 28 of 30 and 15 of 20 control caught (record18).
 
 Open:
-- tie cells: 6,600 against the round's target of 3,000, listed in
-  `signoff/pending` with its cause (section Second layout revision); so
-  the second revision is not released, and release 1.0 stays the released
-  design;
-- the second revision's setup margin is 11 ps (record17), on the lanes'
-  transform multiply-accumulate, the ring reads and the detector's running
-  power (runs/gating.rst);
-- the clk_core insertion delay of route17 is 2.887 ns: within 3.0 ns, 287
+- tie cells: 6,603 against the round's target of 3,000, listed in
+  `signoff/pending` with its cause (section Current layout); so the current
+  layout is not released, and release 1.0, with the old detector, stays
+  the released design;
+- the clk_core insertion delay of route18 is 2.930 ns: within 3.0 ns, 330
   ps over the specification's 2.6 ns; the latest sinks are the ring ports'
-  capture registers, whose gate's 64 registers lie in two groups
-  (runs/gating.rst);
-- the hand-off views, stand-alone SDC files, integration notes, port
-  slacks and clock arrivals have not been made for the second revision;
-  doc/integration.rst describes release 1.0;
+  capture registers (runs/gating.rst);
+- the detector's known limits (runs/detector.rst): a tone that stays in a
+  bin stops being notched after about five frames, a channel that starts
+  silent notches noise for a while, noise below about 40 per part loses
+  energy because the bin power has few levels, and at the reset settings
+  a notched noise bin can cost a marginal window (52 SF5 windows found
+  against 53 with excision off in the detector run, which allows one);
 - not checked by any run: the kit's density rules (no metal fill is drawn,
   and no limit asks for it) and the kit's extra DRC rules, which
   `[decks] extra_rules = false` leaves out at this size; the SRAMs'
