@@ -122,8 +122,10 @@ routed again). The figures are in runs/signoff.csv.
 Both runs' equivalence check of the RTL with the netlist passed with the
 note ``not a full proof: 1210 of 92386 compare points rest on 20000
 random cycles``, on the lanes' transform multiply-accumulate registers.
-The project's own equivalence step (``make equivalence``, CI) proves the
-final netlist equal to the RTL in full.
+The project's own equivalence step (``make equivalence``, run by CI in
+ci19) proves the RTL equal to the synthesized netlist and that netlist
+equal to the final one, with scan_en and test_mode held at 0, and leaves
+no compare point to simulation.
 
 Views, arrivals, port slacks and pins
 -------------------------------------
@@ -155,3 +157,13 @@ notes and found the same 140 pins in the flight DEF. Against route9 the scan
 and test pins on the south edge and the channelizer pins on the west edge
 sit at other positions. The commands are those of runs/clocks.rst and
 runs/views.rst with the build folders of this run.
+
+ci19
+----
+
+``.ci/run`` on a clean clone of commit 41f353a, with an empty HOME, passed
+all eleven steps in 17 min 56 s (``ci: 11 passed, 0 failed``). Both
+equivalence jobs ended ``Verdict: EQUIVALENT (exit 0)``: the RTL against
+the synthesized netlist and the synthesized against the final netlist. Its
+final DEF and GDS equal route18's byte for byte (sha256 45d14097... and
+ea906406...).

@@ -84,9 +84,9 @@ other positions along the same edges.
 
 The tie-cell target of at most 3,000 is missed: 6,603 tie cells remain,
 because the library's fanout limit of 8, which the layout's repair
-enforces on tie outputs too, needs at least 3,475 of them for the tied pins
-of cells, and the repair gives each of the 2,160 tied SRAM test pins a tie
-of its own. The row stays in `signoff/pending`, and the layout is not
+enforces on tie outputs too, needs one for every eight tied pins of cells
+(3,475 for the 27,799 counted on route15), and the repair gives each of the
+2,160 tied SRAM test pins a tie of its own. The row stays in `signoff/pending`, and the layout is not
 released with `--release`.
 
 ## Targets and measured figures
@@ -214,8 +214,10 @@ Closed:
   flight netlist with the base's, the four-state reset check on the RTL
   and the synthesized netlist, the engine start-state check, and the scan
   flush through all 16 chains;
-- CI: `.ci/run` on a clean clone of ba96314 (ci18, route17) passed 11 of
-  11 steps; the clean-clone run of the current layout is ci19 (runs/route18.rst);
+- CI: `.ci/run` on a clean clone of 41f353a (ci19) passed 11 of 11 steps
+  in 18 minutes, both equivalence jobs EQUIVALENT, and rebuilt route18's
+  DEF and GDS byte for byte; later commits change documents and run
+  records only;
 - mutants: 28 of 30 and 15 of 20 control caught (record18).
 
 Open:
