@@ -25,7 +25,7 @@ reads lane 0's records from the sixth symbol on (noise alone: every
 window). det0 is that stimulus on the model of commit ec7742c, whose records
 the RTL of ec7742c gives bit for bit (detold). det18 is the same on the
 corrected model, whose records the RTL of 17672dc gives (bench18). The
-figures come from a script of the session that is not kept in the project,
+figures come from a scratch script that is not kept in the project,
 reading the model's results.
 
 ====================== === ======= ================ ================= ================

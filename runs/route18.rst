@@ -108,7 +108,7 @@ flight18
 ``make signoff-flight SIGNOFF_ARGS=--record`` (frecord18), after record18
 on the same layouts and commit, passed the flight clock report (insertion
 delay 2.929 ns, skew 0.346 ns, hold buffers 0.64%), the count, the
-equivalence with the base netlist (EQUIVALENT), the frozen macros and grid
+equivalence with the base netlist, the frozen macros and grid
 and the scan flush through 16 chains, and ended::
 
     SIGNOFF PASS ief_flight: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -163,7 +163,7 @@ ci19
 
 ``.ci/run`` on a clean clone of commit 41f353a, with an empty HOME, passed
 all eleven steps in 17 min 56 s (``ci: 11 passed, 0 failed``). Both
-equivalence jobs ended ``Verdict: EQUIVALENT (exit 0)``: the RTL against
-the synthesized netlist and the synthesized against the final netlist. Its
+equivalence jobs passed with exit 0: the RTL against the synthesized
+netlist and the synthesized against the final netlist. Its
 final DEF and GDS equal route18's byte for byte (sha256 45d14097... and
 ea906406...).

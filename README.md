@@ -215,7 +215,7 @@ Closed:
   and the synthesized netlist, the engine start-state check, and the scan
   flush through all 16 chains;
 - CI: `.ci/run` on a clean clone of 41f353a (ci19) passed 11 of 11 steps
-  in 18 minutes, both equivalence jobs EQUIVALENT, and rebuilt route18's
+  in 18 minutes, both equivalence jobs passing, and rebuilt route18's
   DEF and GDS byte for byte; later commits change documents and run
   records only;
 - mutants: 28 of 30 and 15 of 20 control caught (record18).
