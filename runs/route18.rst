@@ -1,5 +1,5 @@
 Layout with the corrected detector: route18, tim18, record18, flight18, frecord18
-===============================================================================
+=================================================================================
 
 The detector change (runs/detector.rst) adds a five-bit frame count per
 channel, a rounded step and a gate on the hit flags, so the base layout was
