@@ -243,8 +243,8 @@ same clock power to the microwatt; its 1,664 added cells are on data nets.
 Against release 1.0 the clock power falls by 27.1 mW, against the plan's
 estimate of about 27 mW.
 
-Layout with the corrected detector: clkpwr18
-=============================================
+Layout with the corrected detector: clkpwr18 and fclkpwr18
+===========================================================
 
 The same script on route18 with record18's inputs (``build/signoff/ief``),
 OpenROAD at four threads, at commit 4eddf61. Every pin was annotated, and
@@ -269,5 +269,9 @@ clock wire capacitance (pF)              91.7      90.5
 ======================================== ========= =========
 
 The new netlist has 40 more flip-flops (the detector's frame counts), 48
-more behind a gate and nine more gates. The flight revision's breakdown
-was not made for route18.
+more behind a gate and nine more gates.
+
+fclkpwr18 is the same on flight18 with frecord18's inputs
+(``build/signoff/flight``), at commit 6df7b0d. Every figure of the table
+above is the same to the microwatt, the clock wire capacitance included
+(90.5 pF): the flight ECO leaves the clock tree as it is.

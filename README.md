@@ -103,7 +103,7 @@ runs/gating.rst.
 | whole sign-off run | SIGNOFF PASS | PASS, release run | PASS, release run | PASS (record18) | PASS (frecord18) |
 | detector at the reset settings (detector run) | clean chirp found, metric 0.9 or more, 10% or less excised | fails (detold) | the same RTL | passes (bench18) | the same RTL |
 | power, workload at 130 MHz, typical corner | at most 80 mW (goal of the second revision) | 100.39 mW | 100.41 mW | 73.72 mW | 73.74 mW |
-| clock power with the flip-flops' clock pins | \- | 76.2 mW (clkpwr9) | \- | 49.3 mW (clkpwr18) | not made |
+| clock power with the flip-flops' clock pins | \- | 76.2 mW (clkpwr9) | \- | 49.3 mW (clkpwr18) | 49.3 mW (fclkpwr18) |
 | clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.195 ns | +0.205 ns | +0.217 ns | +0.217 ns |
 | hold, all corners | 0 ns, with 40 / 60 ps uncertainty | +0.040 ns | +0.078 ns | +0.077 ns | +0.075 ns |
 | maximum transition | 1.0 / 0.75 ns | 0.982 ns | 0.683 ns | 0.849 ns | 0.686 ns |
@@ -204,7 +204,7 @@ Closed:
   and pins of route18 and flight18, and integration notes that describe
   them (views18, fviews18, arr18, farr18, ports18, pins18);
 - the gating plan carried out and measured: clock power 76.2 mW on route9
-  to 49.3 mW on route18 (clkpwr9, clkpwr18);
+  to 49.3 mW on both revisions of route18 (clkpwr9, clkpwr18, fclkpwr18);
 - tie cells shared by place (`flow/tie_share.tcl`): 30,004 to 6,603;
 - `make signoff` for both revisions from one checkout, failing on either
   revision's failure and on a failing clock report unless
