@@ -701,7 +701,7 @@ sign-off power figure decide. The target is at most 80 mW on the workload
 for both revisions.
 
 On the current layout (route18) the clock power is 49.3 mW, 26.9 mW under
-release 1.0's (run clkpwr18): tree above the gates 15.5 mW, tree below
+release 1.0's, on both revisions (runs clkpwr18 and fclkpwr18): tree above the gates 15.5 mW, tree below
 them 4.4 mW, gates 8.7 mW and flip-flop clock pins 20.7 mW. Sign-off reads
 73.72 mW on the base (record18) and 73.74 mW on the flight revision
 (frecord18). route17 read 49.0 mW of clock power and 72.96 mW in all
