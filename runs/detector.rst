@@ -1,5 +1,5 @@
-Detector at its reset settings: det0, detold, modold, det18, bench18, cntbad
-============================================================================
+Detector at its reset settings: det0, detold, modold, det18, bench18, cntbad, l4det
+===================================================================================
 
 At the reset settings the detector cut the wanted chirp and most of the
 receiver noise. The floor fell by half the gap and rose by 1/32 of it, so on
@@ -79,6 +79,18 @@ run passes, lines 97.7% and branches 96.0%, mutants 28 of 30 and 15 of 20
 in control logic, the same as before. The latency run gives the same
 figures as bench2 (6,312 cycles at most) and the workload 11,000 cycles per
 1,000 samples.
+
+At four lanes (l4det)
+---------------------
+
+The testbench instantiates the block at its default of two lanes. For
+l4det the runs were generated with ``model/gen_cases.py --lanes 4`` into a
+scratch folder, the testbench was copied there with the instance changed
+to ``ief #(.LANES(4)) dut``, and the simulator ran the detector, excision
+and workload runs on the RTL of commit e0337c8 from that folder. All three
+ended ``BENCH PASS``, the detector run with 1,542 of 1,542 records and the
+same counts of found windows as at two lanes (52, 39, 18 and 6, at least
+52, 38, 17 and 5). This is outside CI and sign-off, which run two lanes.
 
 Effect on the other runs
 ------------------------
