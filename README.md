@@ -187,8 +187,9 @@ Closed:
 - the detector at its reset settings: the floor is a running mean, the
   reset hit ratio 7.75, and the detector run and the model check hold
   clean chirps, chirps in noise and noise alone to bounds taken from the
-  stimulus at every SF, at two lanes in the testbench and at two and four
-  in the model check; both fail on the old detector (runs/detector.rst);
+  stimulus at every SF, at two lanes in the testbench (and at four in a
+  run outside CI, l4det) and at two and four in the model check; both fail
+  on the old detector (runs/detector.rst);
 - release 1.0, signed off and released (rel2, commit 1310728), with its
   hand-off views, stand-alone SDC files and integration notes at that
   commit;
