@@ -50,7 +50,8 @@
       "+test=reset_pkt",
       "+test=reset_both",
       "+test=test_mode",
-      "+test=detector"
+      "+test=detector",
+      "+test=quiet"
     ]
   },
   "spec": "doc/specification.rst",

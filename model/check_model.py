@@ -88,9 +88,9 @@ def test_symbol_transform_against_dft():
 
 def test_detector():
     coefficients = [(0, 0)] * 64
-    coefficients[5] = (3200, 0)
+    coefficients[5] = (800, 0)
     coefficients[9] = (32767, 32767)
-    coefficients[12] = (320, 0)
+    coefficients[12] = (80, 0)
     floors = [100] * 64
     q, hits, new_floors, energy = detect(coefficients, floors, 16, 16)
     check(q[5] == 10000 and q[9] == 65535 and q[0] == 0 and q[12] == 100, "bin power")
@@ -138,6 +138,18 @@ def test_reset_settings():
                   % (lanes, sf, found[0], found[1]))
             excised = [r["excised"] for r, _ in stream(lanes, sf, 0, 100, 20 + sf)]
             check(max(excised) <= 25, "LANES=%d SF%d noise alone excised up to %d" % (lanes, sf, max(excised)))
+
+            # The same at low levels, where the bin power has few levels
+            for result, symbol in stream(lanes, sf, 60, 0, 30 + sf):
+                check(result["peak_bin"] == symbol and result["metric"] >= 29491 and result["excised"] <= 38,
+                      "LANES=%d SF%d clean chirp of 60: %s" % (lanes, sf, result))
+            weak = {5: 16, 6: 12, 7: 9, 8: 8}[sf]
+            found = [sum(r["peak_bin"] == symbol for r, symbol in stream(lanes, sf, weak, 20, 40 + sf, mode=mode))
+                     for mode in (3, 0)]
+            check(found[0] >= found[1] - 1, "LANES=%d SF%d chirp in noise of 20 found %d times, %d with excision off"
+                  % (lanes, sf, found[0], found[1]))
+            excised = [r["excised"] for r, _ in stream(lanes, sf, 0, 20, 50 + sf)]
+            check(max(excised) <= 51, "LANES=%d SF%d noise of 20 alone excised up to %d" % (lanes, sf, max(excised)))
 
 
 def test_clean_chirp():

@@ -353,6 +353,32 @@ def excision(run):
     assert all(run.model.channels[4].frames[b].hits[35] for b in range(8))
 
 
+def found_off(run, channel, sf, samples, symbols, settled):
+    """Windows of lane 0 from the settled one on whose peak is their symbol's bin, excision off."""
+    model = Model(run.model.lanes)
+    model.push(config_word(0, sf=sf, mode=0))
+    for re, im in samples:
+        model.push(sample_word(0, re, im))
+    return sum(r["peak_bin"] == symbols[r["window"]]
+               for r in model.results if r["lane"] == 0 and r["window"] >= settled)
+
+
+def check_limits(run, status):
+    """The reference model must meet the bounds it is held to."""
+    found = {channel: 0 for channel in status}
+    for index, line in run.limits.items():
+        if index not in run.windows:
+            continue
+        result = run.windows[index]
+        assert not line >> 39 & 1 or result["peak_bin"] == line >> 24 & 0xFF, result
+        assert not line >> 38 & 1 or result["metric"] >= line >> 8 & 0xFFFF, result
+        assert not line >> 37 & 1 or result["excised"] <= line & 0xFF, result
+        if line >> 36 & 1 and result["peak_bin"] == line >> 24 & 0xFF:
+            found[result["channel"]] += 1
+    for channel in found:
+        assert found[channel] >= run.limits[status[channel]] & 0xFFFF, (channel, found)
+
+
 def detector(run):
     """Clean chirps, chirps in noise and noise alone at the reset settings, every SF."""
     # Bounds from the sixth symbol on, when the floors have settled
@@ -379,15 +405,10 @@ def detector(run):
     # The reset settings must find the chirps in noise about as often as
     # excision off does on the same samples. One window less is allowed,
     # because a notched noise bin can move the peak of a marginal window
-    # either way (SF5 here finds 52 against 53).
+    # either way.
     for channel in range(4, CHANNELS):
-        model = Model(run.model.lanes)
-        model.push(config_word(0, sf=channel % 4, mode=0))
-        for re, im in streams[channel]:
-            model.push(sample_word(0, re, im))
-        found_off = sum(r["peak_bin"] == symbols[channel][r["window"]]
-                        for r in model.results if r["lane"] == 0 and r["window"] >= settled)
-        run.least_found(status[channel], found_off - 1)
+        count = found_off(run, channel, channel % 4, streams[channel], symbols[channel], settled)
+        run.least_found(status[channel], count - 1)
 
     for result in list(run.windows.values()):
         channel = result["channel"]
@@ -407,19 +428,56 @@ def detector(run):
     for result in run.model.results[first:]:
         run.limit(result, excised=excised_limit)
 
-    # The reference model must meet the bounds
-    found = {channel: 0 for channel in range(4, CHANNELS)}
-    for index, line in run.limits.items():
-        if index not in run.windows:
+    check_limits(run, {channel: status[channel] for channel in range(4, CHANNELS)})
+
+
+def quiet(run):
+    """The detector run's cases at low input levels: noise of 20 per part, clean chirps of 60."""
+    settled = 5
+    clean_metric = 29491
+    clean_excised = 38
+    noise_excised = 51
+    weak = {0: 16, 1: 12, 2: 9, 3: 8}
+    length = 12 * 256
+    streams = {}
+    symbols = {}
+    status = {}
+    for channel in range(CHANNELS):
+        sf = channel % 4
+        status[channel] = len(run.expected)
+        run.configure(channel, sf=sf, tag=0xA0 + channel)
+        symbols[channel] = []
+        if channel < 4:
+            signal = Signal(length).chirps(run.rng, sf + 5, weak[sf], symbols=symbols[channel])
+            signal.noise(run.rng, 20)
+        else:
+            signal = Signal(length).chirps(run.rng, sf + 5, 60, symbols=symbols[channel])
+        streams[channel] = signal.samples()
+    run.interleave(streams)
+
+    for channel in range(4):
+        count = found_off(run, channel, channel, streams[channel], symbols[channel], settled)
+        run.least_found(status[channel], count - 1)
+
+    for result in list(run.windows.values()):
+        channel = result["channel"]
+        if result["lane"] != 0 or result["window"] < settled:
             continue
-        result = run.windows[index]
-        assert not line >> 39 & 1 or result["peak_bin"] == line >> 24 & 0xFF, result
-        assert not line >> 38 & 1 or result["metric"] >= line >> 8 & 0xFFFF, result
-        assert not line >> 37 & 1 or result["excised"] <= line & 0xFF, result
-        if line >> 36 & 1 and result["peak_bin"] == line >> 24 & 0xFF:
-            found[result["channel"]] += 1
-    for channel in found:
-        assert found[channel] >= run.limits[status[channel]] & 0xFFFF, (channel, found)
+        symbol = symbols[channel][result["window"]]
+        if channel < 4:
+            run.limit(result, symbol=symbol)
+        else:
+            run.limit(result, peak_bin=symbol, metric=clean_metric, excised=clean_excised)
+
+    # Noise alone on settled floors
+    for channel in range(4):
+        run.configure(channel, sf=channel, tag=0xA8 + channel)
+    first = len(run.model.results)
+    run.interleave({channel: Signal(640).noise(run.rng, 20).samples() for channel in range(4)})
+    for result in run.model.results[first:]:
+        run.limit(result, excised=noise_excised)
+
+    check_limits(run, {channel: status[channel] for channel in range(4)})
 
 
 def startup(run):
@@ -519,7 +577,7 @@ def test_mode(run):
 
 
 RUNS = [workload, latency, config, excision, startup, stall, reset_core, reset_pkt, reset_both, test_mode,
-        detector]
+        detector, quiet]
 
 
 def main():

@@ -8,6 +8,7 @@ HOP = 32
 FRAME = 64
 RING_SLOTS = 16
 FLOOR_FULL = 65535
+POWER_SHIFT = 6
 
 RESET_SETTINGS = {
     "sf": 0,
@@ -117,7 +118,7 @@ def ceil_shift(gap, shift):
 
 
 def detect(coefficients, floors, hit_ratio, frames):
-    q = [min(FLOOR_FULL, (re * re + im * im) >> 10) for re, im in coefficients]
+    q = [min(FLOOR_FULL, (re * re + im * im) >> POWER_SHIFT) for re, im in coefficients]
     settled = frames >= FLOOR_SETTLED
     hits = [int(settled and 4 * q[k] > hit_ratio * floors[k]) for k in range(FRAME)]
     shift = floor_shift(frames)

@@ -40,6 +40,6 @@ module ief_bin_power (
     wire signed [32:0] cross_scaled  = {{6{cross_sum[17]}}, cross_sum, 9'd0};
     wire signed [32:0] sum = square_scaled + cross_scaled;
 
-    assign power = (sum[31:26] != 6'd0) ? 16'hFFFF : sum[25:10];
+    assign power = (sum[31:22] != 10'd0) ? 16'hFFFF : sum[21:6];
 
 endmodule
