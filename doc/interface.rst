@@ -171,11 +171,24 @@ result FIFO full                             lanes hold their records; the ring 
 
 Timing of chan_ready is otherwise free. The design sustains one sample every
 20 clk_core cycles at any mix of spreading factors when the result port is
-always ready. At that rate, with every channel at SF8 and look-backs up to
-4, chan_ready stays 0 for at most four cycles after each offer at two and at
-four lanes, because a window gives its ring and mask slots back within about
-18,000 cycles of its last sample and the first frame that needs one of them
-completes 176 samples (28,160 cycles) after it, so the channelizer needs no
+always ready, but a word may wait before it is taken. With every channel at
+SF8 and look-backs up to 4, chan_ready stays 0 for at most four cycles after
+each offer at two and at four lanes, because a window gives its ring and mask
+slots back within about 18,000 cycles of its last sample and the first frame
+that needs one of them completes 176 samples (28,160 cycles) after it.
+
+A channel at SF5 can be held much longer. Its window queue on a lane holds
+three windows, 15,360 cycles of its samples, while the lane may still have one
+SF8 window of each of the other seven channels ahead of them, at 2,413 cycles
+each. The window queue then holds chan_ready at 0 for the sample that would
+complete the channel's next window, and because the channels come in turn the
+whole stream waits. Over any mix of spreading factors and look-backs, at one
+word every 20 cycles, chan_ready stays 0 with a word offered for at most 2,976
+cycles at two lanes and 4,038 cycles at four, so up to 149 or 202 words fall
+due and are not yet taken. Afterwards the block takes a word every 11 cycles
+until it has caught up, well before the next such wait can begin. The
+channelizer therefore needs a buffer of at least 149 words at two lanes and 202
+at four. Only a channel at SF5 is held this way, so a mix without one needs no
 buffer beyond the one word it offers.
 
 Latency
