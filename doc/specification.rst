@@ -135,7 +135,7 @@ Detector
 For each forward frame b of channel c, bin by bin::
 
     p[k]   = F[k].re^2 + F[k].im^2                         (32 bits)
-    q[k]   = min(65535, p[k] >> 10)
+    q[k]   = min(65535, p[k] >> 6)
     hit[k] = a >= 4  and  4 * q[k] > hit_ratio * floor[c][k]
     step   = ceil(|q[k] - floor[c][k]| / 2^s)
     floor[c][k] = floor + step     when q >= floor
@@ -156,12 +156,27 @@ rounded up, so that a floor always moves toward a bin power that differs
 from it. Rounded down, a floor near zero would never rise to noise of a few
 LSB (a channel that starts silent, for example).
 
+The shift of 6 in q sets the range of input levels over which the detector
+works. Noise of sigma per part at the channelizer port gives a mean p of
+about 5.4 sigma^2, so q averages about 34 at 20 per part and 850 at 100.
+From about 12 per part down the floors have only a few levels, and the
+rounded step moves them by a whole unit every frame, so noise bins are hit
+more often (1.3% of frames at 12 per part and 4.3% at 8, against 0.17% at
+20). Above about 315 per
+part the floor of a noise bin passes 65535 * 4 / hit_ratio (8,456 at the
+reset ratio), so a bin can no longer be hit and nothing is notched, while
+blanking still works. A tone of amplitude above about 170 clips its bin at
+65535, which limits how far it lifts the frame power.
+
 We use the mean and not a low quantile because of what the hit ratio is
 compared with. The power of a noise bin is exponentially distributed, so at
-the reset hit ratio of 7.75 (31) a settled floor puts a noise bin above the
-threshold in about 0.04% of frames. A chirp at SF8 sweeps a quarter of the
-band in one frame, so it lies in a given bin for two or three frames out of
-eight, and raises that bin's mean to about a quarter of its power there. At
+the reset hit ratio of 7.75 (31) an exact mean would put a noise bin above
+the threshold in 0.04% of frames. The floor is itself an estimate over about
+32 frames and q is in whole units, so a settled noise bin is hit in 0.07%
+of frames at noise of 100 per part and 0.17% at 20 per part. A chirp at SF8
+sweeps a quarter of the band in one frame, so it lies in a given bin for
+two or three frames out of eight, and raises that bin's mean to about a
+quarter of its power there. At
 hit ratios above about 5 the chirp itself is then not hit, and two hit
 frames (the reset notch_count) are reached by interference that stays in a
 bin for two frames or more, such as a hopper.
@@ -260,16 +275,30 @@ about 5% above amplitude 100 and about 1% above 500, where the truncating
 shifts matter less. A noise-only window gives about 32768 (ln N + 0.6)/N,
 about 4,000 at SF5 and 800 at SF8, since the peak is the largest of N bins.
 Because the metric is divided by the kept energy, cutting interference does
-not lower it, while cutting part of the chirp does. At the reset settings,
-once the floors have settled (from the sixth symbol after the core reset
-on), a clean chirp of amplitude 1000 keeps its bin with a metric of at least
-0.9 and at most 10% excised, at every SF and at two and four lanes. A chirp
-of amplitude 50 in noise of 100 per part is found about as often as with
-excision off, and noise alone of 100 per part loses at most 10% of its
-energy (model check and detector run). A noise bin is still notched now and
-then, and in a marginal window that can move the peak either way: the
-detector run finds 52 SF5 windows against 53 with excision off, and as many
-at SF6 to SF8.
+not lower it, while cutting part of the chirp does.
+
+At the reset settings, once the floors have settled (from the sixth symbol
+after the core reset on), the following holds at every SF and at two and
+four lanes (model check, detector and quiet runs):
+
+* A clean chirp keeps its bin with a metric of at least 0.9. At amplitude
+  1000 at most 10% is excised, and at amplitude 60 at most 15% (about 5% on
+  average at SF8 and almost nothing at SF5 to SF7).
+* A chirp in noise is found about as often as with excision off, at
+  amplitude 50 in noise of 100 per part and at amplitudes 16, 12, 9 and 8
+  (SF5 to SF8) in noise of 20 per part.
+* Noise alone of 20 or 100 per part loses under 0.2% of its energy on
+  average (under 0.4/256). A window in which a noise bin is notched loses
+  more, because a hit bin carries several times a bin's share. Over 32
+  model streams of 5,632 samples at each level the worst windows lost
+  81/256 at SF5 and 23/256 at SF6 to SF8 in noise of 20 per part, and
+  53/256 and 22/256 in noise of 100 per part.
+
+A noise bin notched in a marginal window can also move the peak either way.
+The detector run finds 52 SF5 windows against 53 with excision off, and as
+many at SF6 to SF8, and the quiet run finds as many at every SF. The same
+holds for chirps in noise from about 12 to 315 per part, the range of
+section Detector.
 
 Scheduling and hold-off
 -----------------------
@@ -381,25 +410,26 @@ selects per macro channel take about 25,000 AND-OR cells on their own.
 
 The routed base layout of release 1.0 held 182,440 standard cells without
 fill, 46% more than the 124,818 of synthesis (run cells9, route9). The
-current layout (route18) holds 156,292 from 123,350 (run cells18), and the
-second revision before it (route17) held 157,535 (run cells17):
+current layout (route19) holds 159,072 from 123,168 (run cells19), and the
+layouts of the second revision before it held 157,535 (route17, run
+cells17) and 156,292 (route18, run cells18):
 
-================================ ======= ======= ======= ===========================
-kind                             route9  route17 route18 added by
-================================ ======= ======= ======= ===========================
-synthesized logic                81,372  81,490  82,191  synthesis
-scan flip-flops                  29,685  29,685  29,725  synthesis, swapped for scan
-clock gates                      4,689   2,962   2,971   synthesis
-tie cells                        30,004  6,600   6,603   detailed placement
-timing repair buffers and logic  21,218  20,706  18,449  placement, repair
-clock tree buffers               6,814   4,611   4,661   clock tree
-design-rule repair buffers       4,593   7,388   5,317   repair
-scan_en tree and scan-out gates  2,863   2,629   4,686   scan stitch
-hold buffers                     1,069   1,326   1,554   repair
-port buffers                     124     130     120     detailed placement
-antenna diodes                   9       8       15      detailed routing
-total                            182,440 157,535 156,292
-================================ ======= ======= ======= ===========================
+================================ ======= ======= ======= ======= ===========================
+kind                             route9  route17 route18 route19 added by
+================================ ======= ======= ======= ======= ===========================
+synthesized logic                81,372  81,490  82,191  81,663  synthesis
+scan flip-flops                  29,685  29,685  29,725  29,731  synthesis, swapped for scan
+clock gates                      4,689   2,962   2,971   2,971   synthesis
+tie cells                        30,004  6,600   6,603   6,573   detailed placement
+timing repair buffers and logic  21,218  20,706  18,449  19,001  placement, repair
+clock tree buffers               6,814   4,611   4,661   4,641   clock tree
+design-rule repair buffers       4,593   7,388   5,317   8,637   repair
+scan_en tree and scan-out gates  2,863   2,629   4,686   4,686   scan stitch
+hold buffers                     1,069   1,326   1,554   1,026   repair
+port buffers                     124     130     120     133     detailed placement
+antenna diodes                   9       8       15      10      detailed routing
+total                            182,440 157,535 156,292 159,072
+================================ ======= ======= ======= ======= ===========================
 
 In release 1.0 the flow gave every constant pin its own tie cell (most of
 them hold the reset pins of registers without a reset), which was about
@@ -537,16 +567,17 @@ raises the hold uncertainty on a frozen tree. clk_pkt has its own small tree
 at the east edge.
 
 About 3,000 integrated clock gates sit between the tree and the registers
-(2,971 on route18, 2,962 on route17 and 4,689 in release 1.0). Each is placed at the centroid of the registers
+(2,971 on route19, 2,962 on route17 and 4,689 in release 1.0). Each is placed at the centroid of the registers
 that it clocks before the tree is built, so that the tree below a gate
 starts among its registers and not at the gate's enable logic. The tree is
 built of sg13g2_buf_8 and sg13g2_buf_16 only, since the smaller buffers cost
-0.15 to 0.21 ns a stage on the latest paths. On route18 the insertion
-delay is 2.930 ns, 330 ps over the target and 70 ps under the limit, and
-the skew 0.346 ns (route17: 2.887 and 0.401 ns, route9: 2.855 and 0.326
-ns), from the flow's clock report. The latest sinks are the
-ring ports' capture registers: their gate's 64 registers lie in two groups
-about 250 um apart, which adds about 0.8 ns below the gate.
+0.15 to 0.21 ns a stage on the latest paths. On route19 the insertion
+delay is 2.616 ns, 16 ps over the target and 384 ps under the limit, and
+the skew 0.407 ns (route18: 2.930 and 0.346 ns, route17: 2.887 and 0.401
+ns, route9: 2.855 and 0.326 ns), from the flow's clock report. On route17
+and route18 the latest sinks were the ring ports' capture registers, whose
+gate's 64 registers lie in two groups about 250 um apart, which adds about
+0.8 ns below the gate.
 
 Power grid
 ----------
@@ -700,12 +731,12 @@ These are estimates by scaling; the layout's own clock-power record and the
 sign-off power figure decide. The target is at most 80 mW on the workload
 for both revisions.
 
-On the current layout (route18) the clock power is 49.3 mW, 26.9 mW under
-release 1.0's, on both revisions (runs clkpwr18 and fclkpwr18): tree above the gates 15.5 mW, tree below
-them 4.4 mW, gates 8.7 mW and flip-flop clock pins 20.7 mW. Sign-off reads
-73.72 mW on the base (record18) and 73.74 mW on the flight revision
-(frecord18). route17 read 49.0 mW of clock power and 72.96 mW in all
-(clkpwr17, record17).
+On the current layout (route19) the clock power is 49.6 mW, 26.6 mW under
+release 1.0's (run clkpwr19): tree above the gates 15.7 mW, tree below them
+4.4 mW, gates 8.7 mW and flip-flop clock pins 20.8 mW. Sign-off reads
+74.60 mW on the base (record19) and 74.62 mW on the flight revision
+(frecord19). route18 read 49.3 mW of clock power and 73.72 mW in all
+(clkpwr18, record18).
 
 Flight revision
 ---------------
@@ -752,6 +783,10 @@ detector    clean chirps, chirps in noise and noise alone at the reset settings,
             come from the stimulus alone: a clean chirp's peak is its symbol's bin with a metric of
             at least 29,491 and at most 25 excised, chirps in noise find their symbol in as many
             windows as with excision off less one, and noise alone has at most 25 excised
+quiet       the detector run's cases at low levels: chirps of amplitude 16, 12, 9 and 8 (SF5 to
+            SF8) in noise of 20 per part, found as often as with excision off less one, clean
+            chirps of amplitude 60 (peak at the symbol's bin, metric at least 29,491, at most 38
+            excised) and noise of 20 per part alone (at most 51 excised)
 =========== ======================================================================================
 
 Units

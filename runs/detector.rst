@@ -130,8 +130,8 @@ Known limits
   for a while. In the excision run (channel 6, noise of 40 per part after
   256 silent samples) 22 windows have notched bins (222 bins in all),
   against 10 windows (26 bins) in det0.
-- The bin power q is the power shifted down by 10 bits, so at low input
-  levels it takes only a few values and the floor cannot resolve the
-  noise. A model probe of noise alone, 200 frames after the reset and
+- The bin power q was the power shifted down by 10 bits, so at low input
+  levels it took only a few values and the floor could not resolve the
+  noise. It is now shifted by 6 bits (runs/quiet.rst). A model probe of noise alone, 200 frames after the reset and
   windows from frame 40 on, gave a mean excised of 0.6 and 2.1 (SF5 and
   SF8) at 60 per part, 3.5 and 11.2 at 40, and 18.6 and 76.0 at 25.
