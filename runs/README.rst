@@ -1361,6 +1361,136 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
+   * - case26, lev26, hits26, n20w26, n100w26
+     - 58945d4, 31b58a1
+     - model probes of the bin power scale: p >> 6 finds as often as excision off at 20 per part
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - qold26
+     - 58945d4
+     - quiet run on the RTL before the change: fails, 69 bound errors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - modold26
+     - 58945d4
+     - model check of the low levels on the old model: 30 failures
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - bench26
+     - 31b58a1
+     - make bench: twelve runs pass, 97.7% / 96.0%, mutants 28 of 30 and 15 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - l4q
+     - 31b58a1
+     - detector, quiet, excision and workload runs at LANES=4: pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - mix27
+     - 31b58a1
+     - channelizer hold-off at SF mixes: 714 simulations, at most 2,263 / 2,473 cycles against the derived 2,976 / 4,038
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route19
+     - 31b58a1
+     - final, clock report and route gate pass
+     - +0.23 (flow)
+     - 0
+     - +0.10 (flow)
+     - 1,820
+     - 0
+     - 159,072
+     - 3.200
+   * - record19
+     - 31b58a1, route19
+     - make signoff-base --record: SIGNOFF PASS ief (29), power 74.60 mW
+     - +0.212 (sign-off)
+     - \-
+     - +0.083 (sign-off)
+     - \-
+     - 0
+     - 159,072
+     - 3.200
+   * - flight19
+     - 31b58a1, on route19
+     - flight ECO: 687 of 159,072 cells (0.43%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 159,758
+     - \-
+   * - frecord19
+     - 31b58a1, flight19
+     - make signoff-flight --record: SIGNOFF PASS ief_flight (30), power 74.62 mW
+     - +0.212 (sign-off)
+     - \-
+     - +0.068 (sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - views19, fviews19, arr19, farr19, ports19, pins19, cells19, fcells19
+     - 31b58a1, route19 and flight19
+     - hand-off views, clock arrivals, port slacks within 0.5 ps, pins, cell kinds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - clkpwr19
+     - 31b58a1, route19
+     - clock power 49.6 mW (OpenROAD, four threads)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - ci20
+     - b76915e
+     - .ci/run on a clean clone: 11 of 11 steps in 14 min 19 s, route19 rebuilt byte for byte
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
@@ -1369,7 +1499,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9, clkpwr15), ``release.rst`` (rel2, rel1, ci15), ``gating.rst`` (gate1, synth11a to synth11c, synth15, r11 to r11c, r13z, bench12, route12 to route16, tim12, pwr13, record15, cells15, eqv15, eqx, eqx_max, tim16, ci16, r17, tim17, route17, ci18, record17, flight17, fchk17, fpwr17, frecord17, cells17), ``clockpower.rst`` also clkpwr17 and fclkpwr17. ``detector.rst`` (det0, detold, modold, det18, bench18, cntbad, l4det), ``clockpower.rst`` also clkpwr18 and fclkpwr18; ``route18.rst`` (route18, tim18, cells18, record18, flight18, frecord18, views18, fviews18, arr18, farr18, ports18, pins18, ci19). bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9, clkpwr15), ``release.rst`` (rel2, rel1, ci15), ``gating.rst`` (gate1, synth11a to synth11c, synth15, r11 to r11c, r13z, bench12, route12 to route16, tim12, pwr13, record15, cells15, eqv15, eqx, eqx_max, tim16, ci16, r17, tim17, route17, ci18, record17, flight17, fchk17, fpwr17, frecord17, cells17), ``clockpower.rst`` also clkpwr17 and fclkpwr17. ``detector.rst`` (det0, detold, modold, det18, bench18, cntbad, l4det), ``clockpower.rst`` also clkpwr18 and fclkpwr18; ``route18.rst`` (route18, tim18, cells18, record18, flight18, frecord18, views18, fviews18, arr18, farr18, ports18, pins18, ci19); ``quiet.rst`` (case26, lev26, hits26, n20w26, n100w26, modold26, qold26, bench26, l4q); ``route19.rst`` (route19, cells19, record19, flight19, frecord19, views19, fviews19, arr19, farr19, ports19, pins19, fcells19, ci20), ``clockpower.rst`` also clkpwr19; mix27 is recorded in the message of commit b76915e. bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit 41f353a (ci19) in 18 minutes,

@@ -275,3 +275,33 @@ fclkpwr18 is the same on flight18 with frecord18's inputs
 (``build/signoff/flight``), at commit 6df7b0d. Every figure of the table
 above is the same to the microwatt, the clock wire capacitance included
 (90.5 pF): the flight ECO leaves the clock tree as it is.
+
+Layout with the finer bin power: clkpwr19
+=========================================
+
+The same script on route19 with record19's inputs (``build/signoff/ief``),
+OpenROAD at four threads, at commit b76915e (the RTL and layout of
+31b58a1). Every pin was annotated, and the switching agrees with
+0.5 C V2 f (ratio 1.0000). The flight revision was not measured this
+time; on route18 the flight ECO left every figure unchanged to the
+microwatt (fclkpwr18).
+
+======================================== ========= =========
+part (mW)                                clkpwr18  clkpwr19
+======================================== ========= =========
+tree above the gates                     15.472    15.742
+tree below the gates                     4.392     4.371
+clock gates and their wires              8.740     8.739
+flip-flop clock pins                     20.718    20.763
+SRAM clock pins                          0.009     0.009
+clock power                              49.330    49.623
+tree and gate cells (sign-off's clock)   30.798    31.051
+flip-flop internal power on clock edges  18.528    18.568
+flip-flops behind a gate                 27,691    27,689
+clock gates                              2,971     2,971
+tree buffers                             4,661     4,641
+mean enable by registers                 0.074     0.074
+clock wire capacitance (pF)              90.5      91.5
+======================================== ========= =========
+
+The tree above the gates takes 0.27 mW more, with 1 pF more clock wire.
