@@ -7,22 +7,24 @@ level, which holds four of them, one per beam. The die is 3060.48 x
 same outline, pins, macros, supply grid and clock tree, so the top level
 can take either one without a change to its floorplan.
 
-These notes describe the current layout, route18 and its flight ECO, which
+These notes describe the current layout, route19 and its flight ECO, which
 carry the corrected detector (specification, section Detector) and the
 clock gating of the second layout revision. It is signed off but not
 released, because it misses the tie-cell target of its round (README).
 Release 1.0 (commit 1310728) has the old detector, whose reset settings cut
 the wanted chirp, and its own notes and views at that commit. Its pins lie
-on the same edges and layers, but the scan, test and channelizer pins sit
-at other positions along their edges, so a top level built for release 1.0
-must move those connections to take route18.
+on the same edges and layers, but the flow places them again for every new
+netlist, so the channelizer, reset, clock and result pins of route19 sit at
+other positions along their edges than those of release 1.0 or of any
+earlier layout. A top level built for an earlier layout must move those
+connections to take route19.
 
 ========== ================================ ======================================= =======================
 revision   layout                           limits                                  sign-off
 ========== ================================ ======================================= =======================
-base       route18, the engineering model   1.0 ns maximum transition, 40 ps hold   SIGNOFF PASS (record18)
+base       route19, the engineering model   1.0 ns maximum transition, 40 ps hold   SIGNOFF PASS (record19)
                                             uncertainty
-flight     flight18, an ECO on route18      0.75 ns maximum transition, 60 ps hold  SIGNOFF PASS (frecord18)
+flight     flight19, an ECO on route19      0.75 ns maximum transition, 60 ps hold  SIGNOFF PASS (frecord19)
                                             uncertainty
 ========== ================================ ======================================= =======================
 
@@ -73,16 +75,16 @@ depend on the corner, so each mode has two files. ``ief_func.sdc`` and
 ``ief_func_fast.sdc`` and ``ief_shift_fast.sdc`` the fast corner's and
 serve hold there. Timed with its own corner's libraries, each file gives
 the final netlist the port slacks of the constraints it came from within
-0.4 ps (run ports18). The file header lists the arrivals, and
+0.5 ps (run ports19). The file header lists the arrivals, and
 the shift mode's equal the functional ones:
 
 ======== ======== ====================== ====================== ===============
 revision clock    slow early / late (ns) fast early / late (ns) run
 ======== ======== ====================== ====================== ===============
-base     clk_core 2.5407 / 2.8081        1.2220 / 1.3506        views18
-base     clk_pkt  0.7307 / 0.8076        0.3452 / 0.3816        views18
-flight   clk_core 2.5408 / 2.8083        1.2221 / 1.3507        fviews18
-flight   clk_pkt  0.7352 / 0.8126        0.3471 / 0.3836        fviews18
+base     clk_core 2.2461 / 2.4825        1.0613 / 1.1730        views19
+base     clk_pkt  0.6095 / 0.6737        0.2774 / 0.3066        views19
+flight   clk_core 2.2462 / 2.4826        1.0613 / 1.1730        fviews19
+flight   clk_pkt  0.6132 / 0.6778        0.2791 / 0.3085        fviews19
 ======== ======== ====================== ====================== ===============
 
 The platform's extraction rules hold a single set of wire values, so the
@@ -103,7 +105,7 @@ Clocks
 clock     functional    shift      pin
 ========= ============= ========== ========================================
 clk_core  130 MHz       25 MHz     south edge at the southwest corner
-clk_pkt   50 MHz        25 MHz     east edge, beside the result port
+clk_pkt   50 MHz        25 MHz     east edge, among the result port's pins
 ========= ============= ========== ========================================
 
 The two clocks are asynchronous and the block holds its own crossing. Both
@@ -124,19 +126,19 @@ arrivals above equal the functional ones. clk_pkt has no SRAM.
 revision clock    corner flip-flops (ns)   SRAM clock pins   run
                                            (ns)
 ======== ======== ====== ================= ================= ======
-base     clk_core slow   2.497 to 2.790    2.460 to 2.720    arr18
-base     clk_core fast   1.200 to 1.348    1.183 to 1.303    arr18
-base     clk_pkt  slow   0.767 to 0.772    \-                arr18
-base     clk_pkt  fast   0.359 to 0.366    \-                arr18
-flight   clk_core slow   2.497 to 2.790    2.460 to 2.720    farr18
-flight   clk_core fast   1.200 to 1.348    1.183 to 1.303    farr18
-flight   clk_pkt  slow   0.772 to 0.777    \-                farr18
-flight   clk_pkt  fast   0.361 to 0.368    \-                farr18
+base     clk_core slow   2.272 to 2.492    2.104 to 2.402    arr19
+base     clk_core fast   1.075 to 1.238    1.005 to 1.142    arr19
+base     clk_pkt  slow   0.637 to 0.647    \-                arr19
+base     clk_pkt  fast   0.289 to 0.297    \-                arr19
+flight   clk_core slow   2.272 to 2.490    2.105 to 2.403    farr19
+flight   clk_core fast   1.075 to 1.236    1.006 to 1.142    farr19
+flight   clk_pkt  slow   0.640 to 0.651    \-                farr19
+flight   clk_pkt  fast   0.291 to 0.299    \-                farr19
 ======== ======== ====== ================= ================= ======
 
-clk_core reaches 29,636 flip-flops and 12 SRAM clock pins, clk_pkt 89
-flip-flops (arr18). The flow's clock report reads 2.930 ns of insertion
-delay on both layouts (route18, flight18), which is the slow maximum above
+clk_core reaches 29,642 flip-flops and 12 SRAM clock pins, clk_pkt 89
+flip-flops (arr19). The flow's clock report reads 2.616 ns of insertion
+delay on route19 and 2.614 ns on flight19, which is the slow maximum above
 with the 5% late derate. The timing models carry the insertion delay as
 tables over the transition at the clock pin, so the top level reads them at
 its own clock slew.
@@ -145,10 +147,10 @@ Pins
 ----
 
 The table is generated by ``scripts/pin_table.py`` from the PINS section
-of the final DEF (run pins18). Positions are pin centres, in x along the
+of the final DEF (run pins19). Positions are pin centres, in x along the
 north and south edges and in y along the east and west edges, from the
 die's lower left corner. The flight revision's DEF has the same 140 pins,
-shape for shape (pins18, ``--same-as``).
+shape for shape (pins19, ``--same-as``).
 
 .. Generated by scripts/pin_table.py from the PINS section of the final DEF.
 
@@ -156,8 +158,8 @@ shape for shape (pins18, ``--same-as``).
 edge  signals         layer  pins position along the edge (um)
 ===== =============== ====== ==== ============================
 north none            \-     0    \-
-south clk_core        Metal2 1    38.40
-south rst_core_n      Metal2 1    39.36
+south rst_core_n      Metal2 1    38.40
+south clk_core        Metal2 1    39.36
 south scan_en         Metal2 1    1729.92
 south scan_in[15:0]   Metal2 16   1763.04 to 2191.68
 south scan_out[15:0]  Metal2 16   1767.84 to 2196.48
@@ -165,11 +167,11 @@ south test_mode       Metal2 1    2225.28
 east  rst_pkt_n       Metal3 1    411.18
 east  res_valid       Metal3 1    412.44
 east  res_ready       Metal3 1    413.70
-east  res_data[63:0]  Metal3 64   414.96 to 494.34
-east  clk_pkt         Metal3 1    495.60
-west  chan_data[31:0] Metal3 32   1226.40 to 1472.10
-west  chan_valid      Metal3 1    1309.56
-west  chan_ready      Metal3 1    1312.08
+east  res_data[63:0]  Metal3 64   414.96 to 495.60
+east  clk_pkt         Metal3 1    450.24
+west  chan_data[31:0] Metal3 32   600.18 to 748.86
+west  chan_valid      Metal3 1    611.52
+west  chan_ready      Metal3 1    625.38
 ===== =============== ====== ==== ============================
 
 ====== ========= ====== =======================
@@ -189,21 +191,21 @@ Power
 
 Signals use Metal2 to Metal5. The supply pins are vertical TopMetal1
 straps, 5 um wide at a 100 um pitch with VSS 10 um east of VDD, running
-the height of the core (pins18). Sign-off computed the static drop with
+the height of the core (pins19). Sign-off computed the static drop with
 every strap held at the ideal supply.
 
 ======== ====== ===================== ========================== =========
 revision rail   static drop           share of the 3% budget     run
 ======== ====== ===================== ========================== =========
-base     VDD    0.06842% (0.821 mV)   2.3%                       record18
-base     VSS    0.03558% (0.427 mV)   1.2%                       record18
-flight   VDD    0.06842% (0.821 mV)   2.3%                       frecord18
-flight   VSS    0.03558% (0.427 mV)   1.2%                       frecord18
+base     VDD    0.04692% (0.563 mV)   1.6%                       record19
+base     VSS    0.03783% (0.454 mV)   1.3%                       record19
+flight   VDD    0.04692% (0.563 mV)   1.6%                       frecord19
+flight   VSS    0.03783% (0.454 mV)   1.3%                       frecord19
 ======== ====== ===================== ========================== =========
 
 The block's drop and the top level's drop add. The 3% of the specification
 (section Power grid) is 36 mV of the 1.2 V supply, so the top level's grid
-may drop up to about 35.2 mV from the supply to the straps.
+may drop up to about 35.4 mV from the supply to the straps.
 
 What the top level must provide
 -------------------------------
@@ -255,9 +257,9 @@ revision's routed database, as delivered, and ``make flight`` rebuilds it.
 ``make flight-count`` counts the standard cells that the ECO added,
 resized or moved against 3% of the base revision's standard cells.
 
-On route18 (flight18) the count read 869 of 156,292 standard cells
-(0.56%, limit 3%): 868 added, one resized (rebuffer33632, sg13g2_buf_1 to
-sg13g2_buf_16, which also moved), none removed or otherwise moved. ``make signoff`` runs all of these for the flight revision, and
+On route19 (flight19) the count read 687 of 159,072 standard cells
+(0.43%, limit 3%): 686 added, one resized (rebuffer62872, sg13g2_buf_1 to
+sg13g2_buf_16, in place), none removed or moved. ``make signoff`` runs all of these for the flight revision, and
 ``make signoff-flight`` alone. ``make flight-equivalence`` proves
 the flight netlist equal to the base netlist in every mode. Sign-off's [frozen] table holds the ports,
 logic, clock tree, pins, pin order and outline of the base, and ``make

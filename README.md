@@ -14,18 +14,19 @@ slew and hold limits).
 
 Release 1.0 (route9 and its flight ECO, commit 1310728) is the released
 design. Its detector cuts the wanted chirp and most of the noise at the
-reset settings (runs/detector.rst). The current layout, route18 with its
-flight ECO, carries the corrected detector together with the clock gating
-and shared tie cells of the second layout revision. Both of its revisions
-sign off at the locked limits, but it misses the tie-cell target of its
-round, so it is not released: no release carries the corrected detector
-yet (section Current layout).
+reset settings (runs/detector.rst). The current layout, route19 with its
+flight ECO, carries the corrected detector (a running-mean floor and a
+bin power fine enough for quiet inputs) together with the clock gating and
+shared tie cells of the second layout revision. Both of its revisions sign
+off at the locked limits, but it misses the tie-cell target of its round,
+so it is not released: no release carries the corrected detector yet
+(section Current layout).
 
 ![Placed layout](doc/layout.png)
 
-![Routed layout of route18](doc/routed.png)
+![Routed layout of route19](doc/routed.png)
 
-Both pictures are of route18, placed and routed, made by
+Both pictures are of route19, placed and routed, made by
 `make doc/layout.png doc/routed.png` (supply nets hidden). The flight
 revision has the same floorplan, macros, grid, pins and clock tree.
 
@@ -51,38 +52,43 @@ locked limits:
 Its figures are the release 1.0 columns below. Its integration notes and
 hand-off views are those at that commit, of route9 and flight9. Its
 detector is the one that the current layout corrects: a top level that
-uses release 1.0 gets the old floor rule and the reset hit ratio of 4.0.
+uses release 1.0 gets the old floor rule, the reset hit ratio of 4.0 and
+the coarser bin power (p >> 10).
 
 ## Current layout
 
-route18 is the second layout revision (route17, runs/gating.rst) rebuilt
-from the corrected RTL with the same flow and settings. The detector's floor
-is now a running mean of the bin power, set by a channel's first frame and
-settled by its sixteenth, and the reset hit ratio is 7.75 (specification,
-section Detector). The testbench's detector run holds clean chirps, chirps
-in noise and noise alone at the reset settings to bounds taken from the
-stimulus; it fails on the RTL before the change (runs/detector.rst).
+route19 is the second layout revision (route17, runs/gating.rst) rebuilt
+from the corrected RTL of commit 31b58a1 with the same flow and settings.
+The detector's floor is a running mean of the bin power, set by a
+channel's first frame and settled by its sixteenth, the reset hit ratio is
+7.75, and the bin power is p >> 6, which keeps the floors resolved from
+noise of about 12 per part up to about 315 (specification, section
+Detector). The testbench's detector and quiet runs hold clean chirps,
+chirps in noise and noise alone at the reset settings to bounds taken from
+the stimulus, at 100 and at 20 per part, and each fails on the RTL before
+its change (runs/detector.rst, runs/quiet.rst).
 
-The whole base sign-off run record18 (`make signoff-base
-SIGNOFF_ARGS=--record` at commit 1bd617b, route18) ended:
+The whole base sign-off run record19 (`make signoff-base
+SIGNOFF_ARGS=--record` at commit 31b58a1, route19) ended:
 
     SIGNOFF PASS ief: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-and the flight revision's, frecord18 (`make signoff-flight
-SIGNOFF_ARGS=--record`, after record18, on flight18), ended:
+and the flight revision's, frecord19 (`make signoff-flight
+SIGNOFF_ARGS=--record`, after record19, on flight19), ended:
 
     SIGNOFF PASS ief_flight: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Their figures are in runs/signoff.csv, and the run record is
-runs/route18.rst. The flight ECO disturbs 869 of 156,292 cells (0.56%).
+runs/route19.rst. The flight ECO disturbs 687 of 159,072 cells (0.43%).
 The ECO stages of route17, the routed repair in `flow/eco.tcl` and the
-flight ECO in `flow/flight_eco.tcl`, run unchanged on route18, so no ECO
+flight ECO in `flow/flight_eco.tcl`, run unchanged on route19, so no ECO
 script or patch was set aside. The integration notes (doc/integration.rst)
-and the hand-off views (`make views-flight`) are those of route18 and
-flight18. Against release 1.0 the scan, test and channelizer pins sit at
-other positions along the same edges.
+and the hand-off views (`make views-flight`) are those of route19 and
+flight19. The flow places the pins again for every netlist, so the
+channelizer, reset, clock and result pins sit at other positions along
+the same edges than on route18 or release 1.0.
 
-The tie-cell target of at most 3,000 is missed: 6,603 tie cells remain,
+The tie-cell target of at most 3,000 is missed: 6,573 tie cells remain,
 because the library's fanout limit of 8, which the layout's repair
 enforces on tie outputs too, needs one for every eight tied pins of cells
 (3,475 for the 27,799 counted on route15), and the repair gives each of the
@@ -93,42 +99,44 @@ released with `--release`.
 
 The figures come from the runs named beside them; runs/README.rst ties
 each run to its commit. Release 1.0 is route9 (commit b70c58c) and flight9,
-rebuilt byte for byte by rel2. The current layout is route18 (RTL, flow and
-constraints of commit 17672dc, signed off at commit 1bd617b) and its flight
-ECO flight18. The second layout revision before it, route17, is recorded in
-runs/gating.rst.
+rebuilt byte for byte by rel2. The current layout is route19 (RTL, flow and
+constraints of commit 31b58a1, signed off at that commit) and its flight
+ECO flight19. The layouts of the second revision before it are route17
+(runs/gating.rst) and route18 (runs/route18.rst).
 
-| target | limit (base / flight) | 1.0 base | 1.0 flight | route18 | flight18 |
+| target | limit (base / flight) | 1.0 base | 1.0 flight | route19 | flight19 |
 |---|---|---|---|---|---|
-| whole sign-off run | SIGNOFF PASS | PASS, release run | PASS, release run | PASS (record18) | PASS (frecord18) |
-| detector at the reset settings (detector run) | clean chirp found, metric 0.9 or more, 10% or less excised | fails (detold) | the same RTL | passes (bench18) | the same RTL |
-| power, workload at 130 MHz, typical corner | at most 80 mW (goal of the second revision) | 100.39 mW | 100.41 mW | 73.72 mW | 73.74 mW |
-| clock power with the flip-flops' clock pins | \- | 76.2 mW (clkpwr9) | \- | 49.3 mW (clkpwr18) | 49.3 mW (fclkpwr18) |
-| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.195 ns | +0.205 ns | +0.217 ns | +0.217 ns |
-| hold, all corners | 0 ns, with 40 / 60 ps uncertainty | +0.040 ns | +0.078 ns | +0.077 ns | +0.075 ns |
-| maximum transition | 1.0 / 0.75 ns | 0.982 ns | 0.683 ns | 0.849 ns | 0.686 ns |
-| clk_core insertion delay, flow's clock report | 3.0 ns (specification target 2.6 ns) | 2.855 ns | 2.855 ns | 2.930 ns | 2.929 ns |
-| clk_core skew, all sinks with macros | 0.6 ns | 0.326 ns | 0.329 ns | 0.346 ns | 0.346 ns |
-| hold buffers | under 2% of cell area | 0.34% | 0.49% | 0.47% | 0.64% |
-| tie cells in the final netlist | at most 3,000 (target of the second revision) | 30,004 | 30,004 | 6,603 (pending) | 6,603 |
+| whole sign-off run | SIGNOFF PASS | PASS, release run | PASS, release run | PASS (record19) | PASS (frecord19) |
+| detector at the reset settings (detector run) | clean chirp found, metric 0.9 or more, 10% or less excised | fails (detold) | the same RTL | passes (bench26) | the same RTL |
+| detector at low levels (quiet run) | as often as excision off, clean chirp of 60 found, noise of 20 keeps most energy | not run (qold26 fails on route18's RTL) | \- | passes (bench26) | the same RTL |
+| power, workload at 130 MHz, typical corner | at most 80 mW (goal of the second revision) | 100.39 mW | 100.41 mW | 74.60 mW | 74.62 mW |
+| clock power with the flip-flops' clock pins | \- | 76.2 mW (clkpwr9) | \- | 49.6 mW (clkpwr19) | \- |
+| clk_core setup, slow corner, 5% OCV, 230 ps uncertainty | 0 ns slack at 7.692 ns | +0.195 ns | +0.205 ns | +0.212 ns | +0.212 ns |
+| hold, all corners | 0 ns, with 40 / 60 ps uncertainty | +0.040 ns | +0.078 ns | +0.083 ns | +0.068 ns |
+| maximum transition | 1.0 / 0.75 ns | 0.982 ns | 0.683 ns | 0.868 ns | 0.679 ns |
+| clk_core insertion delay, flow's clock report | 3.0 ns (specification target 2.6 ns) | 2.855 ns | 2.855 ns | 2.616 ns | 2.614 ns |
+| clk_core skew, all sinks with macros | 0.6 ns | 0.326 ns | 0.329 ns | 0.407 ns | 0.404 ns |
+| hold buffers | under 2% of cell area | 0.34% | 0.49% | 0.33% | 0.40% |
+| tie cells in the final netlist | at most 3,000 (target of the second revision) | 30,004 | 30,004 | 6,573 (pending) | 6,573 |
 | clock gates | \- | 4,689 | 4,689 | 2,971 | 2,971 |
-| cells, final without fill | \- | 182,440 | 183,287 | 156,292 | 157,160 |
-| cells disturbed by the flight ECO | at most 3% of the base's | \- | 848 (0.46%) | \- | 869 (0.56%) |
+| cells, final without fill | \- | 182,440 | 183,287 | 159,072 | 159,758 |
+| cells disturbed by the flight ECO | at most 3% of the base's | \- | 848 (0.46%) | \- | 687 (0.43%) |
 | die area (goal) | at most 7,219,000 um2 | 7,218,815 um2 | the same | 7,218,815 um2 | the same |
-| static IR drop | 3% per rail | 0.057% | 0.057% | 0.068% (0.821 mV) | 0.068% (0.821 mV) |
+| static IR drop | 3% per rail | 0.057% | 0.057% | 0.047% (0.563 mV) | 0.047% (0.563 mV) |
 | DRC (kit's main rules) and LVS | no marker, clean | 0, 12 of 12 | 0, 12 of 12 | 0, 12 of 12 | 0, 12 of 12 |
-| routing | no open, short or rule violation | none | none | none (0 of 157,037 nets open) | none (0 of 157,905) |
-| global-route overflow before detailed routing | \- | 448 tracks | \- | 484 tracks | \- |
+| routing | no open, short or rule violation | none | none | none (0 of 159,822 nets open) | none (0 of 160,508) |
+| global-route overflow before detailed routing | \- | 448 tracks | \- | 1,820 tracks | \- |
 | throughput, result latency | 20,000 cycles per 1,000 samples, 8,192 cycles | 11,000, 6,312 | the same | 11,000, 6,312 | the same RTL |
 | line and branch coverage | 90% each | 97.6%, 95.9% | the same | 97.7%, 96.0% | the same RTL |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | the same | 28 of 30, 15 of 20 | 28 of 30, 15 of 20 |
 
 The release 1.0 figures are from rel2, full11, flight12, clkpwr9, cells9
-and the clock gates of rel2; route18's from record18, cells18 and the
-flow's clock report, flight18's from frecord18, the flight ECO's count and
-its clock report. detold is the detector run on the RTL of commit ec7742c,
-whose detector, ingress and model are those of release 1.0. The clock
-power breakdown is in runs/clockpower.rst.
+and the clock gates of rel2; route19's from record19, cells19, clkpwr19
+and the flow's clock report, flight19's from frecord19, fcells19, the
+flight ECO's count and its clock report. detold is the detector run on the
+RTL of commit ec7742c, whose detector, ingress and model are those of
+release 1.0, and qold26 the quiet run on the RTL of 58945d4 (route18). The
+clock power breakdown is in runs/clockpower.rst.
 
 ## Building and testing
 
@@ -180,61 +188,74 @@ Closed:
   findings R1 to R10, S1 to S5 and G1 to G3 and the run or test that
   covers each;
 - the full RTL at two lanes, frozen at commit 48ce9a9 and changed since by
-  the gating plan (runs/gating.rst) and the detector's floor rule and reset
-  hit ratio (runs/detector.rst); the bit-accurate reference model and the
-  self-checking testbench, whose eleven runs pass on the RTL with 97.7%
-  line and 96.0% branch coverage (bench18, record18);
+  the gating plan (runs/gating.rst), the detector's floor rule and reset
+  hit ratio (runs/detector.rst) and its bin power scale (runs/quiet.rst);
+  the bit-accurate reference model and the self-checking testbench, whose
+  twelve runs pass on the RTL with 97.7% line and 96.0% branch coverage
+  (bench26, record19);
 - the detector at its reset settings: the floor is a running mean, the
-  reset hit ratio 7.75, and the detector run and the model check hold
-  clean chirps, chirps in noise and noise alone to bounds taken from the
-  stimulus at every SF, at two lanes in the testbench (and at four in a
-  run outside CI, l4det) and at two and four in the model check; both fail
-  on the old detector (runs/detector.rst);
+  reset hit ratio 7.75 and the bin power p >> 6. The detector and quiet
+  runs and the model check hold clean chirps (amplitude 1000 and 60),
+  chirps in noise (of 100 and of 20 per part) and noise alone to bounds
+  taken from the stimulus at every SF, at two lanes in the testbench (and
+  at four in runs outside CI, l4det and l4q) and at two and four in the
+  model check. Each run fails on the detector before its change (detold,
+  qold26);
+- the channelizer's buffer at a mix of spreading factors: the interface
+  gives the longest hold-off at one word every 20 cycles (2,976 cycles at
+  two lanes, 4,038 at four) and the buffer it implies (149 and 202 words);
 - release 1.0, signed off and released (rel2, commit 1310728), with its
   hand-off views, stand-alone SDC files and integration notes at that
   commit;
-- route18, the current base layout, signed off by the whole run record18
+- route19, the current base layout, signed off by the whole run record19
   with `--record` (SIGNOFF PASS ief: 29 passed, the power goal of 80 mW
-  included at 73.72 mW), with DRC, LVS, routing, IR drop, gate-level
+  included at 74.60 mW), with DRC, LVS, routing, IR drop, gate-level
   simulation and mutants, and its figures in runs/signoff.csv;
-- flight18, its flight ECO: 869 cells (0.56%), equivalent to the base
+- flight19, its flight ECO: 687 cells (0.43%), equivalent to the base
   netlist, macros and grid frozen, clock report and scan flush passing,
-  signed off by the whole run frecord18 with `--record` (SIGNOFF PASS
+  signed off by the whole run frecord19 with `--record` (SIGNOFF PASS
   ief_flight: 30 passed), its figures in runs/signoff.csv;
 - the hand-off views, stand-alone SDC files, clock arrivals, port slacks
-  and pins of route18 and flight18, and integration notes that describe
-  them (views18, fviews18, arr18, farr18, ports18, pins18);
+  and pins of route19 and flight19, and integration notes that describe
+  them (views19, fviews19, arr19, farr19, ports19, pins19);
 - the gating plan carried out and measured: clock power 76.2 mW on route9
-  to 49.3 mW on both revisions of route18 (clkpwr9, clkpwr18, fclkpwr18);
-- tie cells shared by place (`flow/tie_share.tcl`): 30,004 to 6,603;
+  to 49.6 mW on route19 (clkpwr9, clkpwr19; the flight revision's was not
+  measured on flight19, and on route18 it equalled the base's);
+- tie cells shared by place (`flow/tie_share.tcl`): 30,004 to 6,573;
 - `make signoff` for both revisions from one checkout, failing on either
   revision's failure and on a failing clock report unless
   `signoff/pending` lists it;
 - equivalence of the base's final netlist with the RTL
-  (`make equivalence`, in CI and in record18's equiv check) and of the
+  (`make equivalence`, in CI and in record19's equiv check) and of the
   flight netlist with the base's, the four-state reset check on the RTL
   and the synthesized netlist, the engine start-state check, and the scan
   flush through all 16 chains;
-- CI: `.ci/run` on a clean clone of 41f353a (ci19) passed 11 of 11 steps
-  in 18 minutes, both equivalence jobs passing, and rebuilt route18's
+- CI: `.ci/run` on a clean clone of b76915e (ci20) passed 11 of 11 steps
+  in 14 minutes, both equivalence jobs passing, and rebuilt route19's
   DEF and GDS byte for byte; later commits change documents and run
   records only;
-- mutants: 28 of 30 and 15 of 20 control caught (record18).
+- mutants: 28 of 30 and 15 of 20 control caught (record19).
 
 Open:
-- tie cells: 6,603 against the round's target of 3,000, listed in
+- tie cells: 6,573 against the round's target of 3,000, listed in
   `signoff/pending` with its cause (section Current layout); so the current
   layout is not released, and release 1.0, with the old detector, stays
   the released design;
-- the clk_core insertion delay of route18 is 2.930 ns: within 3.0 ns, 330
-  ps over the specification's 2.6 ns; the latest sinks are the ring ports'
-  capture registers (runs/gating.rst);
-- the detector's known limits (runs/detector.rst): a tone that stays in a
-  bin stops being notched after about five frames, a channel that starts
-  silent notches noise for a while, noise below about 40 per part loses
-  energy because the bin power has few levels, and at the reset settings
-  a notched noise bin can cost a marginal window (52 SF5 windows found
+- the clk_core insertion delay of route19 is 2.616 ns: within 3.0 ns, 16
+  ps over the specification's 2.6 ns;
+- the detector's known limits (runs/detector.rst, runs/quiet.rst): it
+  works from noise of about 12 per part up to about 315 per part (below,
+  the floors have few levels and noise bins are hit more often; above, no
+  bin can be hit); a tone that stays in a bin stops being notched after
+  about five frames; a channel that starts silent notches noise for a
+  while; a tone above amplitude about 170 clips its bin, so it is blanked
+  for fewer frames; a window in which a noise bin is notched can lose up
+  to about a third of its energy at SF5 (81/256 in noise of 20 per part);
+  and a notched noise bin can cost a marginal window (52 SF5 windows found
   against 53 with excision off in the detector run, which allows one);
+- the global-route overflow of route19 is 1,820 tracks, almost four times
+  route18's; detailed routing cleared it, but a later netlist may not
+  route as easily (runs/route19.rst);
 - not checked by any run: the kit's density rules (no metal fill is drawn,
   and no limit asks for it) and the kit's extra DRC rules, which
   `[decks] extra_rules = false` leaves out at this size; the SRAMs'
