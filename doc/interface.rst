@@ -176,7 +176,6 @@ SF8 and look-backs up to 4, chan_ready stays 0 for at most four cycles after
 each offer at two and at four lanes, because a window gives its ring and mask
 slots back within about 18,000 cycles of its last sample and the first frame
 that needs one of them completes 176 samples (28,160 cycles) after it.
-
 A channel at SF5 can be held much longer. Its window queue on a lane holds
 three windows, 15,360 cycles of its samples, while the lane may still have one
 SF8 window of each of the other seven channels ahead of them, at 2,413 cycles
