@@ -137,3 +137,8 @@ all eleven steps in 14 min 19 s (``ci: 11 passed, 0 failed``). Both
 equivalence jobs passed with exit 0: the RTL against the synthesized
 netlist and the synthesized against the final netlist. Its final DEF and
 GDS equal route19's byte for byte (sha256 3a55c8dd... and 8bedd9d3...).
+
+ci21 is the same on a clean clone of commit 82a30b3, whose changes after
+b76915e are documents, run records and the text of the pending tie-cell
+row: 11 of 11 steps in 15 min 15 s, both equivalence jobs passing, and the
+same DEF and GDS sha256.

@@ -230,10 +230,10 @@ Closed:
   flight netlist with the base's, the four-state reset check on the RTL
   and the synthesized netlist, the engine start-state check, and the scan
   flush through all 16 chains;
-- CI: `.ci/run` on a clean clone of b76915e (ci20) passed 11 of 11 steps
-  in 14 minutes, both equivalence jobs passing, and rebuilt route19's
-  DEF and GDS byte for byte; later commits change documents and run
-  records only;
+- CI: `.ci/run` on a clean clone of 82a30b3 (ci21) passed 11 of 11 steps
+  in 15 minutes, both equivalence jobs passing, and rebuilt route19's
+  DEF and GDS byte for byte, as ci20 did on b76915e; later commits change
+  documents and run records only;
 - mutants: 28 of 30 and 15 of 20 control caught (record19).
 
 Open:
