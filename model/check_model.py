@@ -15,7 +15,7 @@ sys.path.insert(0, HERE)
 sys.dont_write_bytecode = True
 
 from ief_model import (FLOOR_FULL, SINE, WINDOW, Model, config_word, detect, forward, frame_power,
-                       inverse, lane, sample_word, symbol_transform)
+                       inverse, lane, power_code, power_value, sample_word, symbol_transform)
 
 CASES = os.path.join(HERE, "..", "tests", "cases")
 failures = []
@@ -86,18 +86,33 @@ def test_symbol_transform_against_dft():
 
 # Detector and lane
 
+def test_power_code():
+    check(all(power_code(p) == p and power_value(p) == p for p in range(4096)), "codes below 4096")
+    check(power_code(6400) == 0x1480 and power_code(2 ** 31) == 0xA800 and power_value(0xA800) == 2 ** 31,
+          "codes above 4096")
+    rng = random.Random(5)
+    values = sorted(rng.randrange(2 ** rng.randint(1, 31) + 1) for _ in range(2000))
+    codes = [power_code(p) for p in values]
+    check(codes == sorted(codes), "codes order as the powers do")
+    check(all(p - (p >> 11) <= power_value(c) <= p for p, c in zip(values, codes)),
+          "a code keeps the top 12 bits")
+
+
 def test_detector():
     coefficients = [(0, 0)] * 64
     coefficients[5] = (800, 0)
     coefficients[9] = (32767, 32767)
     coefficients[12] = (80, 0)
-    floors = [100] * 64
+    floors = [power_code(6400)] * 64
     q, hits, new_floors, energy = detect(coefficients, floors, 16, 16)
-    check(q[5] == 10000 and q[9] == 65535 and q[0] == 0 and q[12] == 100, "bin power")
+    check(power_value(q[5]) == 640000 and power_value(q[9]) == 4095 << 19 and q[0] == 0
+          and power_value(q[12]) == 6400, "bin power")
     check(hits[5] and hits[9] and not hits[0] and not hits[12], "hit flags")
-    check(new_floors[0] == 96 and new_floors[5] == 100 + 310 and new_floors[12] == 100,
-          "floor update, rounded up")
-    check(energy == 75635, "frame power")
+    check(power_value(new_floors[0]) == 6200 and power_value(new_floors[5]) == 26200
+          and new_floors[12] == floors[12], "floor update, rounded up")
+    check(power_value(new_floors[9]) == (6400 + (((4095 << 19) - 6400 + 31) >> 5)) >> 14 << 14,
+          "floor update, truncated to 12 bits")
+    check(energy == 640000 + (4095 << 19) + 6400, "frame power")
 
     # The first frame sets the floor, and no bin is hit before the fourth
     _, hits, new_floors, _ = detect(coefficients, [FLOOR_FULL] * 64, 16, 0)
@@ -105,7 +120,12 @@ def test_detector():
     _, hits, _, _ = detect(coefficients, floors, 16, 3)
     check(not any(hits), "no hit in the first four frames")
     _, _, new_floors, _ = detect(coefficients, floors, 16, 1)
-    check(new_floors[0] == 50 and new_floors[5] == 5050, "second frame takes half the gap")
+    check(power_value(new_floors[0]) == 3200 and power_value(new_floors[5]) == 323200,
+          "second frame takes half the gap")
+
+    # A floor of a few LSB still follows noise of a few LSB
+    _, _, new_floors, _ = detect([(1, 1)] * 64, [0] * 64, 16, 16)
+    check(new_floors == [1] * 64, "floor near zero rises")
 
 
 def stream(lanes, sf, amplitude, sigma, seed, **fields):
@@ -150,6 +170,18 @@ def test_reset_settings():
                   % (lanes, sf, found[0], found[1]))
             excised = [r["excised"] for r, _ in stream(lanes, sf, 0, 20, 50 + sf)]
             check(max(excised) <= 51, "LANES=%d SF%d noise of 20 alone excised up to %d" % (lanes, sf, max(excised)))
+
+            # Faint clean chirps against excision off on the same samples
+            for amplitude in (10, 20):
+                kept = stream(lanes, sf, amplitude, 0, 60 + sf)
+                plain = stream(lanes, sf, amplitude, 0, 60 + sf, mode=0)
+                found = [sum(r["peak_bin"] == symbol for r, symbol in results) for results in (kept, plain)]
+                check(found[0] >= found[1], "LANES=%d SF%d clean chirp of %d found %d times, %d with excision off"
+                      % (lanes, sf, amplitude, found[0], found[1]))
+                for (result, _), (reference, _) in zip(kept, plain):
+                    check(4 * result["metric"] >= 3 * reference["metric"] and result["excised"] <= 38,
+                          "LANES=%d SF%d clean chirp of %d: %s against %d with excision off"
+                          % (lanes, sf, amplitude, result, reference["metric"]))
 
 
 def test_clean_chirp():
@@ -255,7 +287,7 @@ def test_committed_cases():
 
 def main():
     tests = [test_tables, test_round_trip, test_forward_against_dft,
-             test_symbol_transform_against_dft, test_detector, test_reset_settings, test_clean_chirp,
+             test_symbol_transform_against_dft, test_power_code, test_detector, test_reset_settings, test_clean_chirp,
              test_zero_input, test_restart, test_blank_recovers, test_committed_cases]
     for test in tests:
         before = len(failures)

@@ -8,7 +8,7 @@ HOP = 32
 FRAME = 64
 RING_SLOTS = 16
 FLOOR_FULL = 65535
-POWER_SHIFT = 6
+MANTISSA_BITS = 11
 
 RESET_SETTINGS = {
     "sf": 0,
@@ -117,19 +117,41 @@ def ceil_shift(gap, shift):
     return (gap + (1 << shift) - 1) >> shift
 
 
+def power_code(p):
+    """16-bit code of a power: p itself below 4096, else a 5-bit exponent e
+    and the 11 bits below the leading one, so that the code keeps the top 12
+    bits of p and orders as p does."""
+    length = p.bit_length()
+    if length <= MANTISSA_BITS + 1:
+        return p
+    exponent = length - MANTISSA_BITS
+    return (exponent << MANTISSA_BITS) | ((p >> (exponent - 1)) & ((1 << MANTISSA_BITS) - 1))
+
+
+def power_value(code):
+    """Power that a 16-bit code stands for."""
+    exponent = code >> MANTISSA_BITS
+    mantissa = code & ((1 << MANTISSA_BITS) - 1)
+    if exponent == 0:
+        return mantissa
+    return ((1 << MANTISSA_BITS) | mantissa) << (exponent - 1)
+
+
 def detect(coefficients, floors, hit_ratio, frames):
-    q = [min(FLOOR_FULL, (re * re + im * im) >> POWER_SHIFT) for re, im in coefficients]
+    q = [power_code(re * re + im * im) for re, im in coefficients]
+    power = [power_value(code) for code in q]
+    level = [power_value(code) for code in floors]
     settled = frames >= FLOOR_SETTLED
-    hits = [int(settled and 4 * q[k] > hit_ratio * floors[k]) for k in range(FRAME)]
+    hits = [int(settled and 4 * power[k] > hit_ratio * level[k]) for k in range(FRAME)]
     shift = floor_shift(frames)
     new_floors = []
     for k in range(FRAME):
-        floor = floors[k]
-        if q[k] < floor:
-            new_floors.append(floor - ceil_shift(floor - q[k], shift))
+        if power[k] < level[k]:
+            moved = level[k] - ceil_shift(level[k] - power[k], shift)
         else:
-            new_floors.append(floor + ceil_shift(q[k] - floor, shift))
-    return q, hits, new_floors, sum(q)
+            moved = level[k] + ceil_shift(power[k] - level[k], shift)
+        new_floors.append(power_code(moved))
+    return q, hits, new_floors, sum(power)
 
 
 def frame_power(energy, running, seeded, blank_ratio):

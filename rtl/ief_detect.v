@@ -6,9 +6,11 @@
 // floor memory, one word of two bins at a time, which gives each bin's hit flag
 // against its old floor. Each floor moves toward its bin power by a step that
 // shrinks from the whole gap to 1/32 of it over a channel's first 16 frames,
-// so it averages the bin power. At the end of a frame the hit flags leave in
-// two halves, and the frame power sets the blank flag and the running power of
-// the channel.
+// so it averages the bin power. Powers and floors are 16-bit codes that keep
+// the top 12 bits of the value, so the detector works from the faintest noise
+// to full scale, and the arithmetic is done on the values. At the end of a
+// frame the hit flags leave in two halves, and the frame power sets the blank
+// flag and the running power of the channel.
 
 module ief_detect (
     input  wire        clk,
@@ -45,12 +47,15 @@ module ief_detect (
 
     wire [15:0] power_low;
     wire [15:0] power_high;
+    reg         power_load;
     reg         power_valid;
+    reg  [4:0]  power_load_index;
     reg  [4:0]  power_index;
 
     ief_bin_power low_power (
         .clk         (clk),
         .enable      (fwd_valid),
+        .sum_enable  (power_load),
         .coefficient (fwd_a),
         .power       (power_low)
     );
@@ -58,21 +63,56 @@ module ief_detect (
     ief_bin_power high_power (
         .clk         (clk),
         .enable      (fwd_valid),
+        .sum_enable  (power_load),
         .coefficient (fwd_b),
         .power       (power_high)
     );
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            power_load  <= 1'b0;
             power_valid <= 1'b0;
-        else
-            power_valid <= fwd_valid;
+        end else begin
+            power_load  <= fwd_valid;
+            power_valid <= power_load;
+        end
     end
 
     always @(posedge clk) begin
         if (fwd_valid)
-            power_index <= fwd_index;
+            power_load_index <= fwd_index;
+        if (power_load)
+            power_index <= power_load_index;
     end
+
+    // Value of a 16-bit code. The floor sweep leaves codes above full scale,
+    // which wrap here, but a channel's first frame takes the whole gap and
+    // its result does not depend on the old floor.
+    function [31:0] power_value;
+        input [15:0] code;
+        begin
+            if (code[15:11] == 5'd0)
+                power_value = {21'd0, code[10:0]};
+            else
+                power_value = {20'd0, 1'b1, code[10:0]} << (code[15:11] - 5'd1);
+        end
+    endfunction
+
+    // Code of a value, truncated to its top 12 bits
+    function [15:0] power_code;
+        input [31:0] value;
+        reg   [4:0]  shift;
+        reg   [31:0] normal;
+        integer      bit_index;
+        begin
+            shift = 5'd0;
+            for (bit_index = 12; bit_index < 32; bit_index = bit_index + 1)
+                if (value[bit_index])
+                    shift = bit_index[4:0] - 5'd11;
+            normal = value >> shift;
+            power_code = {shift + {4'd0, normal[11]}, normal[10:0]};
+        end
+    endfunction
 
     // Frame contexts
 
@@ -136,7 +176,7 @@ module ief_detect (
     reg         store_valid;
 
     // Every frame has 32 entries, so the read pointer tells the last one. A
-    // read gives way to the write three cycles behind it, and the next frame
+    // read gives way to the write four cycles behind it, and the next frame
     // reads only after DONE, when every write of this one is in.
     wire [36:0] queue_head = queue_entry[queue_read];
     wire        head_last  = (queue_read == 5'd31);
@@ -224,22 +264,41 @@ module ief_detect (
     reg  [4:0]  update_index;
     reg  [31:0] update_power;
     reg  [31:0] update_floor;
+    reg         step_valid;
+    reg         step_last;
+    reg  [4:0]  step_index;
+    reg  [37:0] step_sum_low;
+    reg  [37:0] step_sum_high;
+    reg         step_hit_low;
+    reg         step_hit_high;
     reg         store_last;
-    reg  [31:0] store_power;
-    reg  [20:0] store_limit_low;
-    reg  [20:0] store_limit_high;
+    reg         store_hit_low;
+    reg         store_hit_high;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_valid  <= 1'b0;
             update_valid <= 1'b0;
+            step_valid   <= 1'b0;
             store_valid  <= 1'b0;
         end else begin
             fetch_valid  <= queue_pop;
             update_valid <= fetch_valid;
-            store_valid  <= update_valid;
+            step_valid   <= update_valid;
+            store_valid  <= step_valid;
         end
     end
+
+    // Values of the fetched pair and its old floors
+    wire [31:0] value_low       = power_value(update_power[15:0]);
+    wire [31:0] value_high      = power_value(update_power[31:16]);
+    wire [31:0] floor_low       = power_value(update_floor[15:0]);
+    wire [31:0] floor_high      = power_value(update_floor[31:16]);
+    wire [5:0]  step_round      = (6'd1 << head_shift) - 6'd1;
+    wire        rising_low      = (update_power[15:0] >= update_floor[15:0]);
+    wire        rising_high     = (update_power[31:16] >= update_floor[31:16]);
+    wire [37:0] step_moved_low  = step_sum_low >> head_shift;
+    wire [37:0] step_moved_high = step_sum_high >> head_shift;
 
     // The memory holds its read data until the next read, so the capture
     // needs no enable and the data meets no logic on the way.
@@ -258,39 +317,29 @@ module ief_detect (
             update_power <= fetch_power;
         end
 
+        // The floor moves by ceil(gap / 2^s) toward the power, which is
+        // (floor * (2^s - 1) + power + 2^s - 1) >> s when rising and the same
+        // without the rounding term when falling. Rounded down, a floor near
+        // zero would stay there under noise of a few LSB.
         if (update_valid) begin
-            store_last       <= update_last;
-            store_index      <= update_index;
-            store_power      <= update_power;
-            store_floor      <= {next_floor(update_floor[31:16], update_power[31:16], head_shift),
-                                 next_floor(update_floor[15:0], update_power[15:0], head_shift)};
-            store_limit_low  <= head_hit_ratio * update_floor[15:0];
-            store_limit_high <= head_hit_ratio * update_floor[31:16];
+            step_last     <= update_last;
+            step_index    <= update_index;
+            step_sum_low  <= ({6'd0, floor_low} << head_shift) - {6'd0, floor_low} + {6'd0, value_low}
+                           + {32'd0, rising_low ? step_round : 6'd0};
+            step_sum_high <= ({6'd0, floor_high} << head_shift) - {6'd0, floor_high} + {6'd0, value_high}
+                           + {32'd0, rising_high ? step_round : 6'd0};
+            step_hit_low  <= head_settled && ({3'd0, value_low, 2'b00} > head_hit_ratio * {5'd0, floor_low});
+            step_hit_high <= head_settled && ({3'd0, value_high, 2'b00} > head_hit_ratio * {5'd0, floor_high});
+        end
+
+        if (step_valid) begin
+            store_last     <= step_last;
+            store_index    <= step_index;
+            store_floor    <= {power_code(step_moved_high[31:0]), power_code(step_moved_low[31:0])};
+            store_hit_low  <= step_hit_low;
+            store_hit_high <= step_hit_high;
         end
     end
-
-    // The step is rounded up, so that a floor always moves toward a bin power
-    // that differs from it. Rounded down, a floor near zero would stay there
-    // under noise of a few LSB.
-    function [15:0] next_floor;
-        input [15:0] floor;
-        input [15:0] power;
-        input [2:0]  shift;
-        reg   [15:0] gap;
-        reg   [15:0] step;
-        reg   [15:0] rest;
-        begin
-            gap = (power < floor) ? floor - power : power - floor;
-            step = gap >> shift;
-            rest = gap & ~(16'hFFFF << shift);
-            if (rest != 16'd0)
-                step = step + 16'd1;
-            if (power < floor)
-                next_floor = floor - step;
-            else
-                next_floor = floor + step;
-        end
-    endfunction
 
     // Hit flags
 
@@ -298,33 +347,35 @@ module ief_detect (
 
     always @(posedge clk) begin
         if (store_valid) begin
-            hits[{1'b0, store_index}] <= head_settled && ({3'd0, store_power[15:0], 2'b00} > store_limit_low);
-            hits[{1'b1, store_index}] <= head_settled && ({3'd0, store_power[31:16], 2'b00} > store_limit_high);
+            hits[{1'b0, store_index}] <= store_hit_low;
+            hits[{1'b1, store_index}] <= store_hit_high;
         end
     end
 
     // Frame power and blank flag
 
-    reg  [21:0] frame_power;
-    reg  [26:0] blank_limit;
-    reg  [21:0] running_power [0:7];
+    // 64 values of at most 2^31 need 38 bits.
+    reg  [37:0] frame_power;
+    reg  [42:0] blank_limit;
+    reg  [37:0] running_power [0:7];
     reg  [7:0]  seeded;
     reg         blank;
 
     wire        frame_end     = store_valid && store_last;
-    wire [21:0] head_running  = running_power[head_channel];
+    wire [37:0] head_running  = running_power[head_channel];
     wire        head_seeded   = seeded[head_channel] && !head_first;
     wire        blank_next    = head_seeded && ({3'd0, frame_power, 2'b00} > blank_limit);
-    wire [22:0] power_step    = {1'b0, frame_power} - {1'b0, head_running};
-    wire [21:0] running_moved = head_running + {{2{power_step[22]}}, power_step[22:3]};
+    wire [38:0] power_step    = {1'b0, frame_power} - {1'b0, head_running};
+    wire [37:0] running_moved = head_running + {{2{power_step[38]}}, power_step[38:3]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            frame_power <= 22'd0;
+            frame_power <= 38'd0;
         else if (context_pop)
-            frame_power <= 22'd0;
+            frame_power <= 38'd0;
         else if (fetch_valid)
-            frame_power <= frame_power + {6'd0, fetch_power[15:0]} + {6'd0, fetch_power[31:16]};
+            frame_power <= frame_power + {6'd0, power_value(fetch_power[15:0])}
+                                       + {6'd0, power_value(fetch_power[31:16])};
     end
 
     always @(posedge clk) begin
@@ -388,11 +439,13 @@ module ief_detect (
     end
 
     // A new frame may start once the one before it is fully in and at most 15
-    // of its entries wait. With one forward frame in the engine at a time, the
-    // waiting entries leave at one every other cycle while the new ones
-    // arrive, so the queue never holds more than 32.
-    wire room_next = (context_next == 2'd0)
-                  || (context_next == 2'd1 && !receiving_next && queue_next < 6'd16);
+    // of its entries wait, counting those still in the bin power. With one
+    // forward frame in the engine at a time, the waiting entries leave at one
+    // every other cycle while the new ones arrive, so the queue never holds
+    // more than 32.
+    wire [5:0] queue_taken = queue_next + {5'd0, power_load};
+    wire       room_next   = (context_next == 2'd0)
+                          || (context_next == 2'd1 && !receiving_next && queue_taken < 6'd16);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
