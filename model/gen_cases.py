@@ -53,6 +53,21 @@ class Signal:
             self.add(t, amplitude * math.cos(phase), amplitude * math.sin(phase))
         return self
 
+    def shifted_chirps(self, rng, sf, amplitude, start=0, stop=None, symbols=None):
+        """Symbols as cyclic shifts of the base chirp: sample n of value v is its sample (n + v) mod N."""
+        n_points = 1 << sf
+        symbol = 0
+        for t in self.span(start, stop):
+            n = (t - start) % n_points
+            if n == 0:
+                symbol = rng.randrange(n_points)
+                if symbols is not None:
+                    symbols.append(symbol)
+            u = (n + symbol) % n_points
+            phase = math.pi * u * u / n_points
+            self.add(t, amplitude * math.cos(phase), amplitude * math.sin(phase))
+        return self
+
     def noise(self, rng, sigma, start=0, stop=None):
         for t in self.span(start, stop):
             self.add(t, rng.gauss(0, sigma), rng.gauss(0, sigma))
@@ -68,6 +83,18 @@ class Signal:
         for first in range(start, stop, dwell + pause):
             frequency_bin = rng.choice(bins) + rng.random() * 0.3
             self.tone(frequency_bin, amplitude, first, min(first + dwell, stop))
+        return self
+
+    def hops(self, rng, amplitude, start, stop, dwell, dwells=None):
+        """Tone at a random frequency and phase, anywhere in the 64 bins, moved every dwell."""
+        for first in range(start, stop, dwell):
+            frequency_bin = rng.randrange(64) + rng.random()
+            offset = rng.random() * 2 * math.pi
+            if dwells is not None:
+                dwells.append((first, frequency_bin))
+            for t in self.span(first, min(first + dwell, stop)):
+                phase = 2 * math.pi * frequency_bin * t / 64 + offset
+                self.add(t, amplitude * math.cos(phase), amplitude * math.sin(phase))
         return self
 
     def samples(self):
@@ -174,8 +201,9 @@ class Run:
                 for index in range(len(self.expected)):
                     f.write("%010x\n" % self.limits.get(index, 0))
 
-    def limit(self, result, peak_bin=None, metric=None, excised=None, symbol=None):
+    def limit(self, result, peak_bin=None, metric=None, excised=None, symbol=None, excised_least=None):
         """Bounds that the testbench holds a result record to, besides the model's exact value."""
+        assert excised is None or excised_least is None
         index = next(i for i, r in self.windows.items() if r is result)
         line = 0
         if peak_bin is not None:
@@ -186,6 +214,8 @@ class Run:
             line |= (1 << 37) | excised
         if symbol is not None:
             line |= (1 << 36) | (symbol << 24)
+        if excised_least is not None:
+            line |= (1 << 34) | excised_least
         self.limits[index] = line
 
     def least_found(self, status_index, count):
@@ -363,24 +393,64 @@ def found_off(run, channel, sf, samples, symbols, settled):
                for r in model.results if r["lane"] == 0 and r["window"] >= settled)
 
 
-def check_limits(run, status):
-    """The reference model must meet the bounds it is held to."""
+def check_limits(run, status, first=0):
+    """The reference model must meet the bounds it is held to, on the records from expect.hex
+    line first on, where each channel in status has one configuration."""
     found = {channel: 0 for channel in status}
     for index, line in run.limits.items():
-        if index not in run.windows:
+        if index < first or index not in run.windows:
             continue
         result = run.windows[index]
         assert not line >> 39 & 1 or result["peak_bin"] == line >> 24 & 0xFF, result
         assert not line >> 38 & 1 or result["metric"] >= line >> 8 & 0xFFFF, result
         assert not line >> 37 & 1 or result["excised"] <= line & 0xFF, result
+        assert not line >> 34 & 1 or result["excised"] >= line & 0xFF, result
         if line >> 36 & 1 and result["peak_bin"] == line >> 24 & 0xFF:
             found[result["channel"]] += 1
     for channel in found:
         assert found[channel] >= run.limits[status[channel]] & 0xFFFF, (channel, found)
 
 
+# Hopper rows of the detector run: channel, SF, noise sigma per part, hopper
+# and chirp amplitudes
+HOPPERS = [
+    (0, 5, 20, 800, 12),
+    (1, 6, 20, 800, 10),
+    (7, 6, 40, 800, 24),
+    (2, 5, 100, 800, 60),
+    (4, 5, 100, 1500, 60),
+    (3, 6, 100, 1500, 40),
+    (5, 6, 200, 800, 120),
+    (6, 5, 300, 700, 180),
+]
+
+
+def hop_judged(s, n_points, dwells, dwell, lookback=2):
+    """Whether one dwell alone decides the excision of the window at s: the window and two
+    whole frames of its counted range lie within the dwell, and no dwell that overlaps the
+    32 frames before it came within two bins of its frequency, around the 64 bins."""
+    for index, (start, frequency_bin) in enumerate(dwells):
+        if start <= s and s + n_points <= start + dwell:
+            break
+    else:
+        return False
+
+    f0, f1 = window_frames(s, n_points)
+    whole = [b for b in range(max(f0 - lookback, 0), f1 + 1)
+             if start <= HOP * b - 16 and HOP * b + 48 <= start + dwell]
+    if len(whole) < 2:
+        return False
+
+    for earlier, earlier_bin in dwells[:index]:
+        distance = abs(earlier_bin - frequency_bin) % 64
+        if earlier + dwell > start - 32 * HOP and min(distance, 64 - distance) <= 2:
+            return False
+    return True
+
+
 def detector(run):
-    """Clean chirps, chirps in noise and noise alone at the reset settings, every SF."""
+    """Clean chirps, chirps in noise and noise alone at the reset settings, every SF, then
+    hoppers over chirps in noise."""
     # Bounds from the sixth symbol on, when the floors have settled
     settled = 5
     clean_metric = 29491
@@ -430,9 +500,47 @@ def detector(run):
 
     check_limits(run, {channel: status[channel] for channel in range(4, CHANNELS)})
 
+    # Hoppers from sample 640 on, a new tone every 128-sample dwell. A window
+    # that one dwell decides must lose at least half of the hopper's share of
+    # its energy, rounded down as the excised field is. The records of the
+    # noise are waited for first, since the reset would drop them unchecked.
+    run.wait()
+    run.both_reset()
+    first = len(run.expected)
+    first_result = len(run.model.results)
+    length = 5632
+    dwell = 128
+    rows = {row[0]: row for row in HOPPERS}
+    streams = {}
+    dwells = {}
+    for channel in sorted(rows):
+        _, sf, sigma, hopper, amplitude = rows[channel]
+        run.configure(channel, sf=sf - 5)
+        rng = random.Random(run.rng.randrange(1 << 32))
+        dwells[channel] = []
+        signal = Signal(length).shifted_chirps(rng, sf, amplitude).noise(rng, sigma)
+        signal.hops(rng, hopper, 640, length, dwell, dwells[channel])
+        streams[channel] = signal.samples()
+    run.interleave(streams)
+
+    judged = {channel: 0 for channel in rows}
+    for result in run.model.results[first_result:]:
+        channel = result["channel"]
+        _, sf, sigma, hopper, amplitude = rows[channel]
+        n_points = 1 << sf
+        if result["lane"] == 0 and hop_judged(result["window"] * n_points, n_points, dwells[channel], dwell):
+            share = 128 * hopper ** 2 // (hopper ** 2 + 2 * sigma ** 2 + amplitude ** 2)
+            run.limit(result, excised_least=share)
+            judged[channel] += 1
+
+    # Enough judged windows on every row
+    assert min(judged.values()) >= 16, judged
+    check_limits(run, {}, first)
+
 
 def quiet(run):
-    """The detector run's cases at low input levels: noise of 20 per part, clean chirps of 60."""
+    """The detector run's cases at low input levels: noise of 20 per part, clean chirps of 60,
+    then clean chirps of 10 and 20 against excision off."""
     settled = 5
     clean_metric = 29491
     clean_excised = 38
@@ -478,6 +586,52 @@ def quiet(run):
         run.limit(result, excised=noise_excised)
 
     check_limits(run, {channel: status[channel] for channel in range(4)})
+
+    for amplitude in (10, 20):
+        quiet_chirps(run, amplitude, settled)
+
+
+def quiet_chirps(run, amplitude, settled, length=3072):
+    """Clean chirps at SF5 to SF8 on channels 0 to 3 at the reset settings, and the same samples
+    on channels 4 to 7 with excision off. The reset settings must find as many symbols as
+    excision off, and in each window keep three quarters of its metric and excise at most 48.
+    The model's worst windows, at two and at four lanes, keep 228/256 of the metric and lose
+    19/256."""
+    metric_share = 192
+    excised_limit = 48
+    run.wait()
+    run.both_reset()
+    first = len(run.expected)
+    first_result = len(run.model.results)
+    streams = {}
+    symbols = {}
+    status = {}
+    for channel in range(4):
+        status[channel] = len(run.expected)
+        run.configure(channel, sf=channel)
+    for channel in range(4):
+        run.configure(channel + 4, sf=channel, mode=0)
+        symbols[channel] = []
+        streams[channel] = Signal(length).shifted_chirps(run.rng, channel + 5, amplitude,
+                                                         symbols=symbols[channel]).samples()
+        streams[channel + 4] = streams[channel]
+    run.interleave(streams)
+
+    results = [r for r in run.model.results[first_result:] if r["lane"] == 0 and r["window"] >= settled]
+    off = {(r["channel"] - 4, r["window"]): r for r in results if r["channel"] >= 4}
+    for channel in range(4):
+        run.least_found(status[channel], sum(r["peak_bin"] == symbols[c][window]
+                                             for (c, window), r in off.items() if c == channel))
+
+    for result in results:
+        channel = result["channel"]
+        if channel >= 4:
+            continue
+        reference = off[(channel, result["window"])]
+        run.limit(result, symbol=symbols[channel][result["window"]],
+                  metric=reference["metric"] * metric_share // 256, excised=excised_limit)
+
+    check_limits(run, status, first)
 
 
 def startup(run):

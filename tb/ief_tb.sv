@@ -497,8 +497,8 @@ module ief_tb;
   endfunction
 
   // Bounds that hold whatever the model gives: the symbol's bin, the least
-  // metric and the most excised of a record, and how many records of a
-  // configuration find their symbol
+  // metric, the most and the least excised of a record, and how many records
+  // of a configuration find their symbol
   int symbols_found [longint];
 
   function automatic void check_limits(int index, logic [63:0] record);
@@ -513,6 +513,8 @@ module ief_tb;
       report_error($sformatf("%s: metric below %0d", describe(record), bound[23:8]));
     if (bound[37] && record[7:0] > bound[7:0])
       report_error($sformatf("%s: excised above %0d", describe(record), bound[7:0]));
+    if (bound[34] && record[7:0] < bound[7:0])
+      report_error($sformatf("%s: excised below %0d", describe(record), bound[7:0]));
     if (bound[36] && record[55:48] == bound[31:24]) begin
       key = window_key(entries[index].segment, entries[index].channel, 0, entries[index].epoch, 0);
       symbols_found[key] = symbols_found.exists(key) ? symbols_found[key] + 1 : 1;
