@@ -207,8 +207,8 @@ Resets
 reset            effect
 ================ ======================================================================================
 rst_core_n       clears every clk_core register: channel settings return to their reset values, every
-                 window and queued frame is dropped, and the floor memory is swept to full scale, which
-                 takes 256 cycles after release. chan_ready stays 0 until the sweep is done. The write
+                 window and queued frame is dropped, and every floor is set to 0xFFFF, above the code of
+                 any bin power, which takes 256 cycles after release. chan_ready stays 0 until the sweep is done. The write
                  side of the result FIFO is cleared, and the records in the FIFO are dropped. The
                  clk_pkt side sees the clear two or three clk_pkt edges after rst_core_n falls, and
                  until then the read side keeps loading. A record already on res_data stays there

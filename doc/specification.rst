@@ -134,18 +134,29 @@ Detector
 
 For each forward frame b of channel c, bin by bin::
 
-    p[k]   = F[k].re^2 + F[k].im^2                         (32 bits)
-    q[k]   = min(65535, p[k] >> 6)
-    hit[k] = a >= 4  and  4 * q[k] > hit_ratio * floor[c][k]
-    step   = ceil(|q[k] - floor[c][k]| / 2^s)
-    floor[c][k] = floor + step     when q >= floor
-                  floor - step     otherwise
+    p[k]   = F[k].re^2 + F[k].im^2                         (32 bits, at most 2^31)
+    q[k]   = code(p[k])
+    P, L   = value(q[k]), value(floor[c][k])
+    hit[k] = a >= 4  and  4 * P > hit_ratio * L
+    step   = ceil(|P - L| / 2^s)
+    floor[c][k] = code(L + step)     when P >= L
+                  code(L - step)     otherwise
 
 Here a is the number of frames of channel c detected since the core reset,
 counted up to 16 and kept over restarts, and s is the bit length of a
 (0 for the first frame, then 1, 2, 2, 3, 3, 3, 3, 4 for eight frames and 5
 from the sixteenth frame on). The hit uses the floor from before the update.
 The hit flags go to the mask memory in slot b mod 16.
+
+Bin powers and floors are held as 16-bit codes, a small floating-point
+format that keeps the top 12 bits of a value. Below 4096 the code is the
+value itself. From 4096 up, the top five bits hold e = (bit length of the
+value) - 11, from 2 to 21, and the low 11 bits hold the 11 bits below the
+leading one, so value(code) = (2048 + code[10:0]) << (e - 1). The code
+truncates, so value(code(x)) lies within 1/2048 below x, and codes order as
+the values do. The floor sweep writes 0xFFFF, above the code of any power,
+and the first frame's step takes the whole gap, so the swept value never
+reaches a hit or a floor.
 
 The floor is a running mean of the bin power. The first frame after the
 core reset sets it, the next frames average into it with a weight that
@@ -156,33 +167,27 @@ rounded up, so that a floor always moves toward a bin power that differs
 from it. Rounded down, a floor near zero would never rise to noise of a few
 LSB (a channel that starts silent, for example).
 
-The shift of 6 in q sets the range of input levels over which the detector
-works. Noise of sigma per part at the channelizer port gives a mean p of
-about 5.4 sigma^2, so q averages about 34 at 20 per part and 850 at 100.
-From about 12 per part down the floors have only a few levels, and the
-rounded step moves them by a whole unit every frame, so noise bins are hit
-more often (1.3% of frames at 12 per part and 4.3% at 8, against 0.17% at
-20). Above about 315 per
-part the floor of a noise bin passes 65535 * 4 / hit_ratio (8,456 at the
-reset ratio), so a bin can no longer be hit and nothing is notched, while
-blanking still works. A tone of amplitude above about 170 clips its bin at
-65535, which limits how far it lifts the frame power.
+Because the hit compares a bin's power with a multiple of its own floor and
+the codes have the same relative resolution at every level, the detector
+acts the same from the faintest input to full scale. Nothing clips: p of a
+full-scale tone keeps its code, and a floor can rise as far as any power.
+Only at the bottom, where p itself has a few LSB, do the whole LSB of p
+show (noise of 3 to 5 per part gives p of about 50 to 140).
 
 We use the mean and not a low quantile because of what the hit ratio is
 compared with. The power of a noise bin is exponentially distributed, so at
 the reset hit ratio of 7.75 (31) an exact mean would put a noise bin above
 the threshold in 0.04% of frames. The floor is itself an estimate over about
-32 frames and q is in whole units, so a settled noise bin is hit in 0.07%
-of frames at noise of 100 per part and 0.17% at 20 per part. A chirp at SF8
-sweeps a quarter of the band in one frame, so it lies in a given bin for
+32 frames, so a settled noise bin is hit in about 0.07% of frames from
+noise of 8 per part to 1000 per part, 0.09% at 5 and 0.12% at 3. A chirp at
+SF8 sweeps a quarter of the band in one frame, so it lies in a given bin for
 two or three frames out of eight, and raises that bin's mean to about a
-quarter of its power there. At
-hit ratios above about 5 the chirp itself is then not hit, and two hit
-frames (the reset notch_count) are reached by interference that stays in a
-bin for two frames or more, such as a hopper.
+quarter of its power there. At hit ratios above about 5 the chirp itself is
+then not hit, and two hit frames (the reset notch_count) are reached by
+interference that stays in a bin for two frames or more, such as a hopper.
 
-The frame power is E = sum of q[k] over the 64 bins (22 bits). Each channel
-keeps a running frame power R (22 bits) and a seeded flag. Frame 0 of a
+The frame power is E = sum of value(q[k]) over the 64 bins (38 bits). Each
+channel keeps a running frame power R (38 bits) and a seeded flag. Frame 0 of a
 configuration (the first frame after a reset or a restart) clears the flag
 before it is detected::
 
@@ -202,9 +207,11 @@ again at 0.
 
 Two consequences are worth knowing. A strong tone that appears suddenly
 lifts the frame power and is blanked for a few frames before its bin is
-notched. The floor under the tone then rises toward its power, and at the
-reset hit ratio the tone stops being hit after about five frames, so a tone
-that stays longer than that becomes its bin's floor and is no longer
+notched. In the model, a tone of 600 to 1500 that appears in noise of 100
+per part is blanked in two to four of its first six frames, and in four at
+20 per part. The floor under the tone then rises toward its power, and at
+the reset hit ratio the tone stops being hit after five or six frames, so a
+tone that stays longer than that becomes its bin's floor and is no longer
 notched. A tone present from the reset on is never hit.
 
 Excision
@@ -279,26 +286,45 @@ not lower it, while cutting part of the chirp does.
 
 At the reset settings, once the floors have settled (from the sixth symbol
 after the core reset on), the following holds at every SF and at two and
-four lanes (model check, detector and quiet runs):
+four lanes (model check, detector and quiet runs, and model streams of 3,072
+to 5,632 samples):
 
-* A clean chirp keeps its bin with a metric of at least 0.9. At amplitude
-  1000 at most 10% is excised, and at amplitude 60 at most 15% (about 5% on
-  average at SF8 and almost nothing at SF5 to SF7).
-* A chirp in noise is found about as often as with excision off, at
-  amplitude 50 in noise of 100 per part and at amplitudes 16, 12, 9 and 8
-  (SF5 to SF8) in noise of 20 per part.
-* Noise alone of 20 or 100 per part loses under 0.2% of its energy on
-  average (under 0.4/256). A window in which a noise bin is notched loses
-  more, because a hit bin carries several times a bin's share. Over 32
-  model streams of 5,632 samples at each level the worst windows lost
-  81/256 at SF5 and 23/256 at SF6 to SF8 in noise of 20 per part, and
-  53/256 and 22/256 in noise of 100 per part.
+* A clean chirp keeps its bin in every window from amplitude 10 to 1000.
+  At SF5 and SF6 its metric is that of excision off. At SF7 and SF8 a bin
+  that the chirp has not visited for several symbols has a lower floor, so
+  the chirp is now and then hit there and a window loses part of it. Such a
+  window keeps at least 0.82 of the excision-off metric at amplitude 10,
+  0.85 at 20 and 0.91 from 60 up. From amplitude 60 up the metric is at
+  least 0.9 in all but 2 of 200 SF8 windows (the lowest 29,473), and at most
+  25/256 (10%) is excised, about 5/256 on average at SF8 and under 1/256 at
+  SF5 to SF7. Below amplitude 60 the metric is lower with excision off too,
+  down to about 0.65 at amplitude 10, because of the lane's rounding.
+* A chirp in noise is found as often as with excision off at every level
+  from 3 to 600 per part, with the chirp at 0.8 of the noise at SF5 and 0.4
+  at SF8. The detector run holds this at amplitude 50 in noise of 100 per
+  part and the quiet run at amplitudes 16, 12, 9 and 8 (SF5 to SF8) in noise
+  of 20 per part, allowing one window less.
+* Noise alone loses under 2/256 of its energy on average from 3 per part up
+  and under 0.4/256 from 20 per part up. A window in which a noise bin is
+  notched loses more, because a hit bin carries several times a bin's
+  share. Over 32 streams of 5,632 samples at each level the worst SF5
+  window lost 45/256 at 5 per part and 53/256 at 20, 100 and 600 per part,
+  and the worst SF6 to SF8 windows 10/256 to 23/256.
+* A hopper that enters a bin that it has not visited in the last 32 frames
+  and stays for two frames or more is notched. A window that lies in one
+  dwell, with two whole frames of its counted range in it, loses at least
+  half of the hopper's share of its energy. The detector run holds this
+  for hoppers of 700 to 1500 moving every four frames in noise of 20 to 300
+  per part. Over four model streams a case, 1,182 of 1,184 such windows
+  held. The two that did not are at 300 per part with a hopper of 700,
+  about 25 times a noise bin's power. An earlier visit near the same bin
+  had left its floor at about twice the noise, so the hopper was hit only
+  in the dwell's first two frames, and one of them lay in the counted
+  range.
 
 A noise bin notched in a marginal window can also move the peak either way.
 The detector run finds 52 SF5 windows against 53 with excision off, and as
-many at SF6 to SF8, and the quiet run finds as many at every SF. The same
-holds for chirps in noise from about 12 to 315 per part, the range of
-section Detector.
+many at SF6 to SF8, and the quiet run finds as many at every SF.
 
 Scheduling and hold-off
 -----------------------
@@ -782,11 +808,19 @@ detector    clean chirps, chirps in noise and noise alone at the reset settings,
             the model's records, lane 0's records from the sixth symbol on are held to bounds that
             come from the stimulus alone: a clean chirp's peak is its symbol's bin with a metric of
             at least 29,491 and at most 25 excised, chirps in noise find their symbol in as many
-            windows as with excision off less one, and noise alone has at most 25 excised
+            windows as with excision off less one, and noise alone has at most 25 excised; then,
+            after both resets, hoppers of 700 to 1500 that move every 128 samples over chirps in
+            noise of 20 to 300 per part at SF5 and SF6, where each lane 0 window that one dwell
+            decides (the window and two whole frames of its counted range in the dwell, and no
+            dwell within two bins in the 32 frames before) must excise at least half of the
+            hopper's share of its energy
 quiet       the detector run's cases at low levels: chirps of amplitude 16, 12, 9 and 8 (SF5 to
             SF8) in noise of 20 per part, found as often as with excision off less one, clean
             chirps of amplitude 60 (peak at the symbol's bin, metric at least 29,491, at most 38
-            excised) and noise of 20 per part alone (at most 51 excised)
+            excised) and noise of 20 per part alone (at most 51 excised); then, after both
+            resets, clean chirps of amplitude 10 and of 20 at SF5 to SF8 against the same samples
+            with excision off on the other four channels, found as often, with at least 3/4 of
+            the excision-off metric of the same window and at most 48 excised
 =========== ======================================================================================
 
 Units
