@@ -1501,6 +1501,116 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
+   * - case30, hits30, lev30, nwin30, clean30, w896, unit30, tone30
+     - d2459c6
+     - model probes of the coded bin powers: hoppers notched in 1,182 of 1,184 judged windows, clean chirps of 10 found as with excision off
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - modold30
+     - 5490837
+     - model check of the coded powers on the old model: 3 tests fail, 40 clean-chirp failures
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - qold30
+     - 5490837
+     - detector and quiet runs with their new phases on the RTL before the change: fail, 130 and 62 bound errors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - sim30a, sim30b, l4h
+     - d2459c6, 944a9b8
+     - all twelve runs pass on the new RTL; detector, quiet, excision and workload runs at LANES=4 pass
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - bench30
+     - 944a9b8
+     - make bench: twelve runs pass, 97.7% / 96.0%, mutants 28 of 30 and 15 of 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route20
+     - d2459c6
+     - final, clock report and route gate pass
+     - +0.17 (flow)
+     - 0
+     - +0.09 (flow)
+     - 1,136
+     - 0
+     - 161,801
+     - 3.245
+   * - record20
+     - b67e7c3, route20
+     - make signoff-base --record: SIGNOFF PASS ief (29), power 75.33 mW
+     - +0.145 (sign-off)
+     - \-
+     - +0.080 (sign-off)
+     - \-
+     - 0
+     - 161,801
+     - 3.245
+   * - flight20
+     - b67e7c3, on route20
+     - flight ECO: 659 of 161,801 cells (0.41%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 162,459
+     - \-
+   * - frecord20
+     - b67e7c3, flight20
+     - make signoff-flight --record: SIGNOFF PASS ief_flight (30), power 75.34 mW
+     - +0.145 (sign-off)
+     - \-
+     - +0.060 (sign-off)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - views20, fviews20, arr20, farr20, ports20, pins20, cells20, fcells20
+     - b67e7c3, route20 and flight20
+     - hand-off views, clock arrivals, port slacks within 0.2 ps, pins, cell kinds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - clkpwr20
+     - b67e7c3, route20
+     - clock power 50.3 mW (OpenROAD, four threads)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
@@ -1509,7 +1619,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9, clkpwr15), ``release.rst`` (rel2, rel1, ci15), ``gating.rst`` (gate1, synth11a to synth11c, synth15, r11 to r11c, r13z, bench12, route12 to route16, tim12, pwr13, record15, cells15, eqv15, eqx, eqx_max, tim16, ci16, r17, tim17, route17, ci18, record17, flight17, fchk17, fpwr17, frecord17, cells17), ``clockpower.rst`` also clkpwr17 and fclkpwr17. ``detector.rst`` (det0, detold, modold, det18, bench18, cntbad, l4det), ``clockpower.rst`` also clkpwr18 and fclkpwr18; ``route18.rst`` (route18, tim18, cells18, record18, flight18, frecord18, views18, fviews18, arr18, farr18, ports18, pins18, ci19); ``quiet.rst`` (case26, lev26, hits26, n20w26, n100w26, modold26, qold26, bench26, l4q); ``route19.rst`` (route19, cells19, record19, flight19, frecord19, views19, fviews19, arr19, farr19, ports19, pins19, fcells19, ci20, ci21), ``clockpower.rst`` also clkpwr19; mix27 is recorded in the message of commit b76915e. bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9, clkpwr15), ``release.rst`` (rel2, rel1, ci15), ``gating.rst`` (gate1, synth11a to synth11c, synth15, r11 to r11c, r13z, bench12, route12 to route16, tim12, pwr13, record15, cells15, eqv15, eqx, eqx_max, tim16, ci16, r17, tim17, route17, ci18, record17, flight17, fchk17, fpwr17, frecord17, cells17), ``clockpower.rst`` also clkpwr17 and fclkpwr17. ``detector.rst`` (det0, detold, modold, det18, bench18, cntbad, l4det), ``clockpower.rst`` also clkpwr18 and fclkpwr18; ``route18.rst`` (route18, tim18, cells18, record18, flight18, frecord18, views18, fviews18, arr18, farr18, ports18, pins18, ci19); ``quiet.rst`` (case26, lev26, hits26, n20w26, n100w26, modold26, qold26, bench26, l4q); ``route19.rst`` (route19, cells19, record19, flight19, frecord19, views19, fviews19, arr19, farr19, ports19, pins19, fcells19, ci20, ci21), ``clockpower.rst`` also clkpwr19; ``binpower.rst`` (case30, hits30, lev30, nwin30, clean30, w896, unit30, tone30, modold30, qold30, sim30a, sim30b, l4h, bench30); ``route20.rst`` (route20, cells20, record20, flight20, frecord20, views20, fviews20, arr20, farr20, ports20, pins20, fcells20), ``clockpower.rst`` also clkpwr20; mix27 is recorded in the message of commit b76915e. bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit 41f353a (ci19) in 18 minutes,

@@ -305,3 +305,33 @@ clock wire capacitance (pF)              90.5      91.5
 ======================================== ========= =========
 
 The tree above the gates takes 0.27 mW more, with 1 pF more clock wire.
+
+Layout with the coded bin powers: clkpwr20
+==========================================
+
+The same script on route20 with record20's inputs (copied from
+``build/signoff/ief`` before the flight sign-off), OpenROAD at four
+threads, at commit b67e7c3 (the RTL of d2459c6). Every pin was annotated,
+and the switching agrees with 0.5 C V2 f (ratio 1.0000). The flight
+revision was not measured.
+
+======================================== ========= =========
+part (mW)                                clkpwr19  clkpwr20
+======================================== ========= =========
+tree above the gates                     15.742    16.347
+tree below the gates                     4.371     4.268
+clock gates and their wires              8.739     8.840
+flip-flop clock pins                     20.763    20.808
+SRAM clock pins                          0.009     0.009
+clock power                              49.623    50.272
+tree and gate cells (sign-off's clock)   31.051    31.661
+flip-flop internal power on clock edges  18.568    18.607
+flip-flops behind a gate                 27,689    27,952
+clock gates                              2,971     3,005
+tree buffers                             4,641     4,696
+mean enable by registers                 0.074     0.074
+clock wire capacitance (pF)              91.5      91.1
+======================================== ========= =========
+
+The 257 flip-flops of the coded powers are all behind gates, and the tree
+above the gates takes 0.6 mW more for its 55 more buffers.
