@@ -55,7 +55,7 @@ flow's runs recorded under runs/.
        running frame power of zero blanked the first frame; the first window's
        look-back read slots never written.
      - serious
-     - The floor is swept to full scale, the first frame sets it and no bin
+     - The floor is swept to 0xFFFF, above any power, the first frame sets it and no bin
        is hit in a channel's first four frames; blanking waits for the first
        frame to seed the running power; frames from before the last reset or
        restart never count; no kept energy gives metric 0.

@@ -7,24 +7,24 @@ level, which holds four of them, one per beam. The die is 3060.48 x
 same outline, pins, macros, supply grid and clock tree, so the top level
 can take either one without a change to its floorplan.
 
-These notes describe the current layout, route19 and its flight ECO, which
+These notes describe the current layout, route20 and its flight ECO, which
 carry the corrected detector (specification, section Detector) and the
 clock gating of the second layout revision. It is signed off but not
 released, because it misses the tie-cell target of its round (README).
 Release 1.0 (commit 1310728) has the old detector, whose reset settings cut
 the wanted chirp, and its own notes and views at that commit. Its pins lie
 on the same edges and layers, but the flow places them again for every new
-netlist, so the channelizer, reset, clock and result pins of route19 sit at
+netlist, so the channelizer, reset, clock and result pins of route20 sit at
 other positions along their edges than those of release 1.0 or of any
 earlier layout. A top level built for an earlier layout must move those
-connections to take route19.
+connections to take route20.
 
 ========== ================================ ======================================= =======================
 revision   layout                           limits                                  sign-off
 ========== ================================ ======================================= =======================
-base       route19, the engineering model   1.0 ns maximum transition, 40 ps hold   SIGNOFF PASS (record19)
+base       route20, the engineering model   1.0 ns maximum transition, 40 ps hold   SIGNOFF PASS (record20)
                                             uncertainty
-flight     flight19, an ECO on route19      0.75 ns maximum transition, 60 ps hold  SIGNOFF PASS (frecord19)
+flight     flight20, an ECO on route20      0.75 ns maximum transition, 60 ps hold  SIGNOFF PASS (frecord20)
                                             uncertainty
 ========== ================================ ======================================= =======================
 
@@ -75,16 +75,16 @@ depend on the corner, so each mode has two files. ``ief_func.sdc`` and
 ``ief_func_fast.sdc`` and ``ief_shift_fast.sdc`` the fast corner's and
 serve hold there. Timed with its own corner's libraries, each file gives
 the final netlist the port slacks of the constraints it came from within
-0.5 ps (run ports19). The file header lists the arrivals, and
+0.2 ps (run ports20). The file header lists the arrivals, and
 the shift mode's equal the functional ones:
 
 ======== ======== ====================== ====================== ===============
 revision clock    slow early / late (ns) fast early / late (ns) run
 ======== ======== ====================== ====================== ===============
-base     clk_core 2.2461 / 2.4825        1.0613 / 1.1730        views19
-base     clk_pkt  0.6095 / 0.6737        0.2774 / 0.3066        views19
-flight   clk_core 2.2462 / 2.4826        1.0613 / 1.1730        fviews19
-flight   clk_pkt  0.6132 / 0.6778        0.2791 / 0.3085        fviews19
+base     clk_core 2.3720 / 2.6217        1.1142 / 1.2315        views20
+base     clk_pkt  0.5702 / 0.6302        0.2647 / 0.2925        views20
+flight   clk_core 2.3715 / 2.6212        1.1141 / 1.2313        fviews20
+flight   clk_pkt  0.5696 / 0.6295        0.2643 / 0.2921        fviews20
 ======== ======== ====================== ====================== ===============
 
 The platform's extraction rules hold a single set of wire values, so the
@@ -126,19 +126,19 @@ arrivals above equal the functional ones. clk_pkt has no SRAM.
 revision clock    corner flip-flops (ns)   SRAM clock pins   run
                                            (ns)
 ======== ======== ====== ================= ================= ======
-base     clk_core slow   2.272 to 2.492    2.104 to 2.402    arr19
-base     clk_core fast   1.075 to 1.238    1.005 to 1.142    arr19
-base     clk_pkt  slow   0.637 to 0.647    \-                arr19
-base     clk_pkt  fast   0.289 to 0.297    \-                arr19
-flight   clk_core slow   2.272 to 2.490    2.105 to 2.403    farr19
-flight   clk_core fast   1.075 to 1.236    1.006 to 1.142    farr19
-flight   clk_pkt  slow   0.640 to 0.651    \-                farr19
-flight   clk_pkt  fast   0.291 to 0.299    \-                farr19
+base     clk_core slow   2.384 to 2.634    2.252 to 2.634    arr20
+base     clk_core fast   1.134 to 1.252    1.068 to 1.206    arr20
+base     clk_pkt  slow   0.598 to 0.604    \-                arr20
+base     clk_pkt  fast   0.276 to 0.282    \-                arr20
+flight   clk_core slow   2.384 to 2.633    2.252 to 2.633    farr20
+flight   clk_core fast   1.134 to 1.251    1.068 to 1.206    farr20
+flight   clk_pkt  slow   0.597 to 0.603    \-                farr20
+flight   clk_pkt  fast   0.276 to 0.282    \-                farr20
 ======== ======== ====== ================= ================= ======
 
-clk_core reaches 29,642 flip-flops and 12 SRAM clock pins, clk_pkt 89
-flip-flops (arr19). The flow's clock report reads 2.616 ns of insertion
-delay on route19 and 2.614 ns on flight19, which is the slow maximum above
+clk_core reaches 29,899 flip-flops and 12 SRAM clock pins, clk_pkt 89
+flip-flops (arr20). The flow's clock report reads 2.765 ns of insertion
+delay on route20 and 2.765 ns on flight20, which is the slow maximum above
 with the 5% late derate. The timing models carry the insertion delay as
 tables over the transition at the clock pin, so the top level reads them at
 its own clock slew.
@@ -147,10 +147,10 @@ Pins
 ----
 
 The table is generated by ``scripts/pin_table.py`` from the PINS section
-of the final DEF (run pins19). Positions are pin centres, in x along the
+of the final DEF (run pins20). Positions are pin centres, in x along the
 north and south edges and in y along the east and west edges, from the
 die's lower left corner. The flight revision's DEF has the same 140 pins,
-shape for shape (pins19, ``--same-as``).
+shape for shape (pins20, ``--same-as``).
 
 .. Generated by scripts/pin_table.py from the PINS section of the final DEF.
 
@@ -168,10 +168,10 @@ east  rst_pkt_n       Metal3 1    411.18
 east  res_valid       Metal3 1    412.44
 east  res_ready       Metal3 1    413.70
 east  res_data[63:0]  Metal3 64   414.96 to 495.60
-east  clk_pkt         Metal3 1    450.24
-west  chan_data[31:0] Metal3 32   600.18 to 748.86
-west  chan_valid      Metal3 1    611.52
-west  chan_ready      Metal3 1    625.38
+east  clk_pkt         Metal3 1    423.78
+west  chan_data[31:0] Metal3 32   669.48 to 884.94
+west  chan_ready      Metal3 1    745.08
+west  chan_valid      Metal3 1    751.38
 ===== =============== ====== ==== ============================
 
 ====== ========= ====== =======================
@@ -191,16 +191,16 @@ Power
 
 Signals use Metal2 to Metal5. The supply pins are vertical TopMetal1
 straps, 5 um wide at a 100 um pitch with VSS 10 um east of VDD, running
-the height of the core (pins19). Sign-off computed the static drop with
+the height of the core (pins20). Sign-off computed the static drop with
 every strap held at the ideal supply.
 
 ======== ====== ===================== ========================== =========
 revision rail   static drop           share of the 3% budget     run
 ======== ====== ===================== ========================== =========
-base     VDD    0.04692% (0.563 mV)   1.6%                       record19
-base     VSS    0.03783% (0.454 mV)   1.3%                       record19
-flight   VDD    0.04692% (0.563 mV)   1.6%                       frecord19
-flight   VSS    0.03783% (0.454 mV)   1.3%                       frecord19
+base     VDD    0.05167% (0.620 mV)   1.7%                       record20
+base     VSS    0.04458% (0.535 mV)   1.5%                       record20
+flight   VDD    0.05167% (0.620 mV)   1.7%                       frecord20
+flight   VSS    0.04458% (0.535 mV)   1.5%                       frecord20
 ======== ====== ===================== ========================== =========
 
 The block's drop and the top level's drop add. The 3% of the specification
@@ -257,9 +257,10 @@ revision's routed database, as delivered, and ``make flight`` rebuilds it.
 ``make flight-count`` counts the standard cells that the ECO added,
 resized or moved against 3% of the base revision's standard cells.
 
-On route19 (flight19) the count read 687 of 159,072 standard cells
-(0.43%, limit 3%): 686 added, one resized (rebuffer62872, sg13g2_buf_1 to
-sg13g2_buf_16, in place), none removed or moved. ``make signoff`` runs all of these for the flight revision, and
+On route20 (flight20) the count read 659 of 161,801 standard cells
+(0.41%, limit 3%): 658 added, one resized (rebuffer43635, sg13g2_buf_1 to
+sg13g2_buf_16, and moved by legalization), none removed or moved apart
+from it. ``make signoff`` runs all of these for the flight revision, and
 ``make signoff-flight`` alone. ``make flight-equivalence`` proves
 the flight netlist equal to the base netlist in every mode. Sign-off's [frozen] table holds the ports,
 logic, clock tree, pins, pin order and outline of the base, and ``make

@@ -436,26 +436,30 @@ selects per macro channel take about 25,000 AND-OR cells on their own.
 
 The routed base layout of release 1.0 held 182,440 standard cells without
 fill, 46% more than the 124,818 of synthesis (run cells9, route9). The
-current layout (route19) holds 159,072 from 123,168 (run cells19), and the
+current layout (route20) holds 161,801 from 128,254 (run cells20), and the
 layouts of the second revision before it held 157,535 (route17, run
-cells17) and 156,292 (route18, run cells18):
+cells17), 156,292 (route18, run cells18) and 159,072 (route19, run
+cells19):
 
 ================================ ======= ======= ======= ======= ===========================
-kind                             route9  route17 route18 route19 added by
+kind                             route9  route17 route19 route20 added by
 ================================ ======= ======= ======= ======= ===========================
-synthesized logic                81,372  81,490  82,191  81,663  synthesis
-scan flip-flops                  29,685  29,685  29,725  29,731  synthesis, swapped for scan
-clock gates                      4,689   2,962   2,971   2,971   synthesis
-tie cells                        30,004  6,600   6,603   6,573   detailed placement
-timing repair buffers and logic  21,218  20,706  18,449  19,001  placement, repair
-clock tree buffers               6,814   4,611   4,661   4,641   clock tree
-design-rule repair buffers       4,593   7,388   5,317   8,637   repair
-scan_en tree and scan-out gates  2,863   2,629   4,686   4,686   scan stitch
-hold buffers                     1,069   1,326   1,554   1,026   repair
-port buffers                     124     130     120     133     detailed placement
-antenna diodes                   9       8       15      10      detailed routing
-total                            182,440 157,535 156,292 159,072
+synthesized logic                81,372  81,490  81,663  86,792  synthesis
+scan flip-flops                  29,685  29,685  29,731  29,988  synthesis, swapped for scan
+clock gates                      4,689   2,962   2,971   3,005   synthesis
+tie cells                        30,004  6,600   6,573   6,590   detailed placement
+timing repair buffers and logic  21,218  20,706  19,001  18,808  placement, repair
+clock tree buffers               6,814   4,611   4,641   4,696   clock tree
+design-rule repair buffers       4,593   7,388   8,637   5,881   repair
+scan_en tree and scan-out gates  2,863   2,629   4,686   4,733   scan stitch
+hold buffers                     1,069   1,326   1,026   1,176   repair
+port buffers                     124     130     133     131     detailed placement
+antenna diodes                   9       8       10      1       detailed routing
+total                            182,440 157,535 159,072 161,801
 ================================ ======= ======= ======= ======= ===========================
+
+route20's synthesized logic is about 5,100 cells larger than route19's
+because of the detector's coded powers (section Detector).
 
 In release 1.0 the flow gave every constant pin its own tie cell (most of
 them hold the reset pins of registers without a reset), which was about
@@ -593,14 +597,15 @@ raises the hold uncertainty on a frozen tree. clk_pkt has its own small tree
 at the east edge.
 
 About 3,000 integrated clock gates sit between the tree and the registers
-(2,971 on route19, 2,962 on route17 and 4,689 in release 1.0). Each is placed at the centroid of the registers
+(3,005 on route20, 2,971 on route19, 2,962 on route17 and 4,689 in release 1.0). Each is placed at the centroid of the registers
 that it clocks before the tree is built, so that the tree below a gate
 starts among its registers and not at the gate's enable logic. The tree is
 built of sg13g2_buf_8 and sg13g2_buf_16 only, since the smaller buffers cost
-0.15 to 0.21 ns a stage on the latest paths. On route19 the insertion
-delay is 2.616 ns, 16 ps over the target and 384 ps under the limit, and
-the skew 0.407 ns (route18: 2.930 and 0.346 ns, route17: 2.887 and 0.401
-ns, route9: 2.855 and 0.326 ns), from the flow's clock report. On route17
+0.15 to 0.21 ns a stage on the latest paths. On route20 the insertion
+delay is 2.765 ns, 165 ps over the target and 235 ps under the limit, and
+the skew 0.401 ns (route19: 2.616 and 0.407 ns, route18: 2.930 and 0.346
+ns, route17: 2.887 and 0.401 ns, route9: 2.855 and 0.326 ns), from the
+flow's clock report. On route17
 and route18 the latest sinks were the ring ports' capture registers, whose
 gate's 64 registers lie in two groups about 250 um apart, which adds about
 0.8 ns below the gate.
@@ -757,12 +762,12 @@ These are estimates by scaling; the layout's own clock-power record and the
 sign-off power figure decide. The target is at most 80 mW on the workload
 for both revisions.
 
-On the current layout (route19) the clock power is 49.6 mW, 26.6 mW under
-release 1.0's (run clkpwr19): tree above the gates 15.7 mW, tree below them
-4.4 mW, gates 8.7 mW and flip-flop clock pins 20.8 mW. Sign-off reads
-74.60 mW on the base (record19) and 74.62 mW on the flight revision
-(frecord19). route18 read 49.3 mW of clock power and 73.72 mW in all
-(clkpwr18, record18).
+On the current layout (route20) the clock power is 50.3 mW, 25.9 mW under
+release 1.0's (run clkpwr20): tree above the gates 16.3 mW, tree below them
+4.3 mW, gates 8.8 mW and flip-flop clock pins 20.8 mW. Sign-off reads
+75.33 mW on the base (record20) and 75.34 mW on the flight revision
+(frecord20). route19 read 49.6 mW of clock power and 74.60 mW in all
+(clkpwr19, record19).
 
 Flight revision
 ---------------
