@@ -1611,6 +1611,16 @@ The records below the table give the cause and the fix.
      - \-
      - \-
      - \-
+   * - ci22
+     - efb545e
+     - .ci/run on a clean clone: 11 of 11 steps in 18 min 7 s, route20 rebuilt byte for byte
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records: ``sizing.rst`` (synth-l4, synth-l2), ``place1.rst``,
 ``bench.rst`` (bench1 to bench4), ``mutants.rst`` (mut1 to mut3),
@@ -1619,7 +1629,7 @@ cross1), ``route3.rst`` (groute3, route3, early3, full3, ci3), ``eco1.rst``
 (eco1, full4), ``full5.rst`` (full5, decks5), ``route7.rst`` (route4 to
 route7b, eqv7, tim7, pwr4, pwr7, mark4, mark7, kdrc7, decks6, ci7),
 ``route8.rst`` (route8, cd8, eqv8, tim8, kdrc8, pwr8, decks8, b4, route9,
-eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9, clkpwr15), ``release.rst`` (rel2, rel1, ci15), ``gating.rst`` (gate1, synth11a to synth11c, synth15, r11 to r11c, r13z, bench12, route12 to route16, tim12, pwr13, record15, cells15, eqv15, eqx, eqx_max, tim16, ci16, r17, tim17, route17, ci18, record17, flight17, fchk17, fpwr17, frecord17, cells17), ``clockpower.rst`` also clkpwr17 and fclkpwr17. ``detector.rst`` (det0, detold, modold, det18, bench18, cntbad, l4det), ``clockpower.rst`` also clkpwr18 and fclkpwr18; ``route18.rst`` (route18, tim18, cells18, record18, flight18, frecord18, views18, fviews18, arr18, farr18, ports18, pins18, ci19); ``quiet.rst`` (case26, lev26, hits26, n20w26, n100w26, modold26, qold26, bench26, l4q); ``route19.rst`` (route19, cells19, record19, flight19, frecord19, views19, fviews19, arr19, farr19, ports19, pins19, fcells19, ci20, ci21), ``clockpower.rst`` also clkpwr19; ``binpower.rst`` (case30, hits30, lev30, nwin30, clean30, w896, unit30, tone30, modold30, qold30, sim30a, sim30b, l4h, bench30); ``route20.rst`` (route20, cells20, record20, flight20, frecord20, views20, fviews20, arr20, farr20, ports20, pins20, fcells20), ``clockpower.rst`` also clkpwr20; mix27 is recorded in the message of commit b76915e. bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
+eqv9, tim9, pwr9, mark9, gsim9, bench10, gsim10, bench11, gsim11, ci9, ci10, ci11), ``flight.rst`` (flight1 to flight12, fmut9), ``decks.rst`` (decks10, decks11, ci13, full10, full11, fdecks11, decks9, kdrc9, klvs9, lvsbad, fklvs9, ci12), ``flight.rst`` also fz1, cgate, flight12 and flightchk, ``congestion.rst`` (cong9), ``clocks.rst`` (arr9, farr9, pins9, fcount9), ``views.rst`` (views9, fviews9, ports9, views10, ports10), ``cells.rst`` (cells9, fcells9), ``clockpower.rst`` (clkpwr9, clkpwr15), ``release.rst`` (rel2, rel1, ci15), ``gating.rst`` (gate1, synth11a to synth11c, synth15, r11 to r11c, r13z, bench12, route12 to route16, tim12, pwr13, record15, cells15, eqv15, eqx, eqx_max, tim16, ci16, r17, tim17, route17, ci18, record17, flight17, fchk17, fpwr17, frecord17, cells17), ``clockpower.rst`` also clkpwr17 and fclkpwr17. ``detector.rst`` (det0, detold, modold, det18, bench18, cntbad, l4det), ``clockpower.rst`` also clkpwr18 and fclkpwr18; ``route18.rst`` (route18, tim18, cells18, record18, flight18, frecord18, views18, fviews18, arr18, farr18, ports18, pins18, ci19); ``quiet.rst`` (case26, lev26, hits26, n20w26, n100w26, modold26, qold26, bench26, l4q); ``route19.rst`` (route19, cells19, record19, flight19, frecord19, views19, fviews19, arr19, farr19, ports19, pins19, fcells19, ci20, ci21), ``clockpower.rst`` also clkpwr19; ``binpower.rst`` (case30, hits30, lev30, nwin30, clean30, w896, unit30, tone30, modold30, qold30, sim30a, sim30b, l4h, bench30); ``route20.rst`` (route20, cells20, record20, flight20, frecord20, views20, fviews20, arr20, farr20, ports20, pins20, fcells20, ci22), ``clockpower.rst`` also clkpwr20; mix27 is recorded in the message of commit b76915e. bench5, mutfix, bench6 and mutwork are in ``bench.rst`` and
 ``mutants.rst``.
 
 The CI entry passed on a clean clone of commit 41f353a (ci19) in 18 minutes,

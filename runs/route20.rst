@@ -135,3 +135,13 @@ channelizer pins on the west edge moved from 600 to 749 um to 669 to
 885 um and clk_pkt from 450 to 424 um among the result port's pins. The
 commands are those of runs/clocks.rst and runs/views.rst with the build
 folders of this run.
+
+ci22
+----
+
+``.ci/run`` on a clean clone of commit efb545e, with an empty HOME, passed
+all eleven steps in 18 min 7 s (``ci: 11 passed, 0 failed``), against 15
+min for ci21. Its bench check ended after 68 s and its mutation check
+after 321 s. Both equivalence jobs passed with exit 0: the RTL against the
+synthesized netlist and the synthesized against the final netlist. Its final DEF and
+GDS equal route20's byte for byte (sha256 6b62a208... and e227be39...).

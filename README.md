@@ -86,9 +86,10 @@ The ECO stages of route17, the routed repair in `flow/eco.tcl` and the
 flight ECO in `flow/flight_eco.tcl`, run unchanged on route20, so no ECO
 script or patch was set aside. The integration notes (doc/integration.rst)
 and the hand-off views (`make views-flight`) are those of route20 and
-flight20. The flow places the pins again for every netlist, so the
-channelizer, reset, clock and result pins sit at other positions along
-the same edges than on route19 or release 1.0.
+flight20. The flow places the pins again for every netlist, so pins move
+along their edges from layout to layout: against route19 the channelizer
+pins and clk_pkt moved (runs/route20.rst), and against release 1.0 the
+reset, clock and result pins too.
 
 The tie-cell target of at most 3,000 is missed: 6,590 tie cells remain,
 because the library's fanout limit of 8, which the layout's repair
@@ -237,9 +238,10 @@ Closed:
   flight netlist with the base's, the four-state reset check on the RTL
   and the synthesized netlist, the engine start-state check, and the scan
   flush through all 16 chains;
-- CI: `.ci/run` on a clean clone of 82a30b3 (ci21) passed 11 of 11 steps
-  in 15 minutes and rebuilt route19 byte for byte; it has not yet run on
-  the RTL of route20;
+- CI: `.ci/run` on a clean clone of efb545e (ci22) passed 11 of 11 steps
+  in 18 minutes, both equivalence jobs passing, and rebuilt route20's DEF
+  and GDS byte for byte; later commits change documents and run records
+  only;
 - mutants: 28 of 30 and 15 of 20 control caught (record20).
 
 Open:
